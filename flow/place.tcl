@@ -40,13 +40,16 @@ estimate_parasitics -placement
 report_stage 4_place_global
 write_db $build/4_place_global.odb
 
-# Electrical repair and legalization
-# Timing repair waits for the clock tree.
+# Electrical and timing repair, then legalization
+# Setup is repaired here on ideal clocks so that the tree and the router start
+# from a netlist that nearly meets the root period. Hold waits for the tree.
 repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 detailed_placement
 global_connect
 check_placement -verbose
 check_supplies
+check_vt_share
 
 estimate_parasitics -placement
 report_stage 4_place

@@ -28,12 +28,9 @@ module rotator_lane
   logic signed [15:0] sample_q;
   logic signed [16:0] sample_sum;
 
-  logic signed [23:0] common_high;
-  logic signed [24:0] common_low;
-  logic signed [23:0] product_i_high;
-  logic signed [23:0] product_i_low;
-  logic signed [23:0] product_q_high;
-  logic signed [23:0] product_q_low;
+  logic signed [21:0] common_part [4];
+  logic signed [20:0] product_i_part [4];
+  logic signed [20:0] product_q_part [4];
   logic signed [30:0] common;
   logic signed [30:0] product_i;
   logic signed [30:0] product_q;
@@ -62,27 +59,33 @@ module rotator_lane
     sample_sum <= 17'(estimate_i) + 17'(estimate_q);
   end
 
-  // half products
+  // nibble products
   // The rotation uses three products instead of four: with common = c*(I+Q),
   // I*c - Q*s = common - Q*(c+s) and I*s + Q*c = common + I*(s-c), exactly.
-  // A full 16x16 product does not fit one root cycle at the slow corner, so each product is
-  // split into the signed upper byte and the unsigned lower byte of its table value.
+  // A 16x17 product does not fit one root cycle at the slow corner once placed, so each table
+  // value is cut into nibbles, the top one signed, and the four partial products are summed in
+  // the next stage.
   always_ff @(posedge clock) begin
-    common_high <= 24'(sample_sum) * 24'($signed(cosine[15:8]));
-    common_low <= 25'(sample_sum) * $signed({17'd0, cosine[7:0]});
-    product_i_high <= 24'(sample_i) * 24'($signed(sin_minus_cos[15:8]));
-    product_i_low <= 24'(sample_i) * $signed({16'd0, sin_minus_cos[7:0]});
-    product_q_high <= 24'(sample_q) * 24'($signed(cos_plus_sin[15:8]));
-    product_q_low <= 24'(sample_q) * $signed({16'd0, cos_plus_sin[7:0]});
+    for (int k = 0; k < 3; k++) begin
+      common_part[k] <= 22'(sample_sum) * $signed({18'd0, cosine[4*k +: 4]});
+      product_i_part[k] <= 21'(sample_i) * $signed({17'd0, sin_minus_cos[4*k +: 4]});
+      product_q_part[k] <= 21'(sample_q) * $signed({17'd0, cos_plus_sin[4*k +: 4]});
+    end
+    common_part[3] <= 22'(sample_sum) * 22'($signed(cosine[15:12]));
+    product_i_part[3] <= 21'(sample_i) * 21'($signed(sin_minus_cos[15:12]));
+    product_q_part[3] <= 21'(sample_q) * 21'($signed(cos_plus_sin[15:12]));
   end
 
   // products
   // The rotated values keep bits 30:14 of the sums and |I*c - Q*s| stays below 2^30, so every
   // product is formed modulo 2^31 even where c*(I+Q) itself reaches 2^30.
   always_ff @(posedge clock) begin
-    common <= (31'(common_high) <<< 8) + 31'(common_low);
-    product_i <= (31'(product_i_high) <<< 8) + 31'(product_i_low);
-    product_q <= (31'(product_q_high) <<< 8) + 31'(product_q_low);
+    common <= (31'(common_part[3]) <<< 12) + (31'(common_part[2]) <<< 8)
+            + (31'(common_part[1]) <<< 4) + 31'(common_part[0]);
+    product_i <= (31'(product_i_part[3]) <<< 12) + (31'(product_i_part[2]) <<< 8)
+               + (31'(product_i_part[1]) <<< 4) + 31'(product_i_part[0]);
+    product_q <= (31'(product_q_part[3]) <<< 12) + (31'(product_q_part[2]) <<< 8)
+               + (31'(product_q_part[1]) <<< 4) + 31'(product_q_part[0]);
   end
 
   // rotated sums
