@@ -20,8 +20,8 @@ SETUP := flow/$(DESIGN)/setup.tcl
 COMMON := flow/lib.tcl $(SETUP)
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan pdn place scan cts route finish eco check-floorplan image clean FORCE
-all: finish
+.PHONY: all synth floorplan pdn place scan cts route finish eco final views check-floorplan image clean FORCE
+all: final
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -32,6 +32,7 @@ cts: $(B)/6_cts.odb
 route: $(B)/7_route.odb
 finish: $(B)/8_finish.odb
 eco: $(B)/9_eco.odb
+final: $(B)/10_final.odb
 
 # Stage stamps
 # A stamp holds a hash of its stage's inputs and is rewritten only when that
@@ -87,12 +88,17 @@ $(B)/7_route.odb: $(B)/stamps/route
 $(B)/stamps/finish: $(B)/7_route.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(B)/8_finish.odb: $(B)/stamps/finish
-	$(call openroad_stage,flow/finish.tcl)
+	FINISH_IN=7_route FINISH_OUT=8_finish $(call openroad_stage,flow/finish.tcl)
 
 $(B)/stamps/eco: $(B)/8_finish.odb flow/eco.tcl flow/$(DESIGN)/eco.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(B)/9_eco.odb: $(B)/stamps/eco
 	$(call openroad_stage,flow/eco.tcl)
+
+$(B)/stamps/final: $(B)/9_eco.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(B)/10_final.odb: $(B)/stamps/final
+	FINISH_IN=9_eco FINISH_OUT=10_final $(call openroad_stage,flow/finish.tcl)
 
 # Floorplan and scan targets, and a picture, of a placed database
 CHECK_STAGE ?= 4_place
@@ -111,3 +117,13 @@ clean:
 	rm -rf $(B)
 
 include mk/checks.mk
+
+# Hand-off views, one OpenROAD session each
+VIEWS := abstract func shift slow fast
+views: $(foreach view,$(VIEWS),$(B)/views/$(view).done)
+$(B)/stamps/views_%: $(B)/10_final.odb flow/views.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(B)/views/%.done: $(B)/stamps/views_%
+	@mkdir -p $(@D)
+	VIEW=$* openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl 2>&1 | tee $(B)/logs/views_$*.log
+	@touch $@

@@ -21,7 +21,11 @@ report_clock_arrivals $build/reports/6_cts_tree.arrivals.rpt
 write_db $build/6_cts_tree.odb
 
 # Repair at the slow corner for setup and at both corners for hold
+# The kit's hold buffers are barred from synthesis with the other fractional
+# sizes. Hold repair may use them, since one gives the delay of several
+# plain buffers in one site.
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
 detailed_placement
 global_connect

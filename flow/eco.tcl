@@ -4,15 +4,51 @@ set ::clock_tree_built 1
 load_stage 8_finish.odb
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} { read_spef -corner $corner $build/8_finish.spef }
+unset_dont_use [get_lib_cells $hold_buffers]
 
+# Cells before the edits
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 source flow/$design/eco.tcl
 detailed_placement
 global_connect
+
+# Nets of new, resized and moved cells
+# Their old wires no longer reach the right pins, so they are removed and the
+# incremental routers connect them again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+set wires 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+puts "ECO: [dict size $touched] nets touched, $wires wires removed"
+
 global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+check_supplies
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
   -output_drc $build/reports/9_eco_drc.rpt
-check_supplies
+check_antennas -report_file $build/reports/9_eco_antennas.rpt
 
 save_stage 9_eco

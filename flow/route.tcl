@@ -21,13 +21,16 @@ report_stage 7_global_route
 
 # Fill
 # Decaps and fillers go in before detailed routing, so the router sees them.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fill_cells
 global_connect
 check_supplies
 check_vt_share
 
 detailed_route -output_drc $build/reports/7_route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -verbose 1
+
+# The kit's technology LEF has no antenna rules, so this check is a record of
+# that rather than a repair.
+check_antennas -report_file $build/reports/7_route_antennas.rpt
 
 save_stage 7_route

@@ -11,7 +11,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/function
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/ci/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/ci/mutants
 
 # Constraints and taps on the placed database
 early: $(B)/4_place.odb
@@ -24,16 +24,16 @@ divider-edges:
 reset-xcheck:
 	bash scripts/reset_xcheck.sh
 
-clock-report: $(B)/8_finish.odb
+clock-report: $(B)/10_final.odb
 	DATABASE=$< $(OPENROAD) scripts/clock_report.tcl
 
-slvt: $(B)/8_finish.odb
+slvt: $(B)/10_final.odb
 	DATABASE=$< $(OPENROAD) scripts/slvt_share.tcl
 
 utilization: $(B)/4_place.odb
 	DATABASE=$< $(OPENROAD) scripts/utilization.tcl
 
-scan-shift: $(B)/8_finish.odb
+scan-shift: $(B)/10_final.odb
 	bash scripts/scan_shift.sh
 
 check-faults:
@@ -47,6 +47,11 @@ ci:
 	bash scripts/ci.sh
 
 # The whole sign-off run on a clean build
-signoff: $(B)/8_finish.odb
-	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/arabis_rng
-	$(MAKE) own-checks
+# The command's verdict and the project's own checks are both reported, and
+# the target fails when either fails.
+signoff: $(B)/10_final.odb
+	$(MAKE) views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/arabis_rng || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status

@@ -21,7 +21,7 @@ set synchronous_trees {root half quarter}
 set required_crossings {{quarter root} {root quarter} {root half} {half root}}
 
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/arabis_rng"}]
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/8_finish.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/10_final.odb"}]
 set modes [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : [list func $sdc_func shift $sdc_shift]}]
 set corners {slow fast}
 set work_dir build/checks/clock_report/[file rootname [file tail $database]]

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build/arabis_rng}
-netlist=${NETLIST:-$build/8_finish.v}
+netlist=${NETLIST:-$build/10_final.v}
 chains=${SCAN_CHAINS:-$build/scan_chains.txt}
 out=build/checks/scan_shift
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell

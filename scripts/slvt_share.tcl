@@ -1,6 +1,6 @@
 # SLVT share of the standard cells in an arabis_rng database
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/arabis_rng"}]
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/8_finish.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/10_final.odb"}]
 set limit_pct 35.0
 set physical_patterns {TAPCELL* FILLER* DECAP*}
 

@@ -4,8 +4,8 @@ related_clocks = [["clk_root", "clk_half", "clk_quarter"]]
 
 [files]
 synth = "build/arabis_rng/1_synth.v"
-odb = "build/arabis_rng/8_finish.odb"
-gds = "build/arabis_rng/8_finish.gds"
+odb = "build/arabis_rng/10_final.odb"
+gds = "build/arabis_rng/10_final.gds"
 
 [[mode]]
 name = "func"

@@ -66,6 +66,8 @@ set tap_distance 25
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Scan
 set scan_chains 16
@@ -77,6 +79,7 @@ set lockup_latch DLLx1_ASAP7_75t_L
 set setup_margin_ps 10
 set hold_margin_ps 10
 set repair_passes 10
+set hold_buffers {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 # Scan clock muxes and the functional clock behind each
 set scan_clock_muxes {
