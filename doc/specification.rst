@@ -348,6 +348,10 @@ with ``ATAN[i] = round(65536 * atan(2^-i) / (2π))``, rounding halves away from
 zero. The results are the magnitude ``mag = x`` (which carries the CORDIC gain
 of about 1.647) and the angle ``theta = z``.
 
+Each CORDIC stage registers the two directions it took, and the angle of the
+stage is added one root cycle later, so ``theta`` is ready one cycle after
+``mag``. The record takes both in the same cycle.
+
 Metric, detection and timing
 ----------------------------
 
@@ -370,10 +374,10 @@ Latency
 Latency is counted in root cycles from the ``clk_quarter`` rising edge that
 samples the last group of a slot to the ``clk_quarter`` rising edge at which
 the MAC samples its record with ``rec_valid`` high. It is at most 40 cycles.
-The plan spends 8 cycles in ingress, 4 in the gearbox, 16 in the detector
-(multiply and accumulate 3, normalization 2, CORDIC 8, metric and test 2,
+The plan spends 8 cycles in ingress, 4 in the gearbox, 17 in the detector
+(multiply and accumulate 4, normalization 2, CORDIC 8, metric and test 2,
 record 1), up to 4 waiting for a ``clk_quarter`` edge and 4 in the egress
-register, which is 36 cycles. Detection records have priority on the record
+register, which is 37 cycles. Detection records have priority on the record
 lane, so no other record can delay them.
 
 

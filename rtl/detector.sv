@@ -3,8 +3,10 @@
 // estimate is in, the sums are normalized to 16 bits and a pipelined vectoring
 // CORDIC (two iterations per cycle) gives their magnitude and angle. The
 // Mitchell logarithms of magnitude and power then give the metric, the
-// threshold test and the coarse timing, 16 root cycles after est_last.
-module detector (
+// threshold test and the coarse timing, 17 root cycles after est_last.
+module detector
+  import arabis_tables_pkg::*;
+(
   input  logic               root_clk,
   input  logic               root_reset,
 
@@ -36,13 +38,25 @@ module detector (
   output logic [13:0]        det_power
 );
 
-  // Byte halves of a 16x16 product
-  function automatic logic signed [23:0] high_product(input logic signed [7:0] high, input logic signed [15:0] other);
-    return high * other;
+  // Nibble product of a 16x16 product, with only the top nibble signed
+  function automatic logic signed [19:0] nibble_product(input logic [3:0] digit, input logic top, input logic signed [15:0] other);
+    logic signed [19:0] row [4];
+    for (int j = 0; j < 4; j++) begin
+      row[j] = digit[j] ? 20'(other) <<< j : 20'sd0;
+    end
+    if (top) begin
+      return row[0] + row[1] + row[2] - row[3];
+    end
+    return row[0] + row[1] + row[2] + row[3];
   endfunction
 
-  function automatic logic signed [23:0] low_product(input logic [7:0] low, input logic signed [15:0] other);
-    return signed'({1'b0, low}) * other;
+  // Angle of one CORDIC stage for its two directions (1 for y >= 0)
+  function automatic logic signed [15:0] stage_angle(input int stage, input logic [1:0] directions);
+    logic signed [15:0] first;
+    logic signed [15:0] second;
+    first = atan_entry(4'(2 * stage));
+    second = atan_entry(4'(2 * stage + 1));
+    return (directions[1] ? first : -first) + (directions[0] ? second : -second);
   endfunction
 
   // Bit k is set when |value| >= 2^(k+15). A negative value reaches 2^b when
@@ -115,24 +129,25 @@ module detector (
     end
   end
 
-  // Partial products
-  // Every 16x16 product is split at the first operand's byte boundary, and the
-  // halves are summed in the next stage, so this stage holds only 8x16 multipliers.
+  // Product operands
+  // Products 0 to 5 are I*I', Q*Q', Q*I', I*Q', I*I and Q*Q, with primes on
+  // the previous estimate.
+  localparam int PRODUCTS = 6;
+
+  logic signed [15:0] first_operand [PRODUCTS];
+  logic signed [15:0] second_operand [PRODUCTS];
+
+  assign first_operand = '{sample_i, sample_q, sample_q, sample_i, sample_i, sample_q};
+  assign second_operand = '{previous_i, previous_q, previous_i, previous_q, sample_i, sample_q};
+
+  // Nibble products
+  // Byte products left long paths after placement, so each 16x16 product is
+  // built from four 4x16 products, each a sum of four gated rows, and the
+  // nibbles are added in the next stage.
   logic               product_valid;
   logic               product_first;
   logic               product_last;
-  logic signed [23:0] ii_high;
-  logic signed [23:0] ii_low;
-  logic signed [23:0] qq_high;
-  logic signed [23:0] qq_low;
-  logic signed [23:0] qi_high;
-  logic signed [23:0] qi_low;
-  logic signed [23:0] iq_high;
-  logic signed [23:0] iq_low;
-  logic signed [23:0] i_square_high;
-  logic signed [23:0] i_square_low;
-  logic signed [23:0] q_square_high;
-  logic signed [23:0] q_square_low;
+  logic signed [19:0] nibble [PRODUCTS][4];
 
   always_ff @(posedge root_clk) begin
     if (root_reset) begin
@@ -147,18 +162,36 @@ module detector (
   end
 
   always_ff @(posedge root_clk) begin
-    ii_high <= high_product(sample_i[15:8], previous_i);
-    ii_low <= low_product(sample_i[7:0], previous_i);
-    qq_high <= high_product(sample_q[15:8], previous_q);
-    qq_low <= low_product(sample_q[7:0], previous_q);
-    qi_high <= high_product(sample_q[15:8], previous_i);
-    qi_low <= low_product(sample_q[7:0], previous_i);
-    iq_high <= high_product(sample_i[15:8], previous_q);
-    iq_low <= low_product(sample_i[7:0], previous_q);
-    i_square_high <= high_product(sample_i[15:8], sample_i);
-    i_square_low <= low_product(sample_i[7:0], sample_i);
-    q_square_high <= high_product(sample_q[15:8], sample_q);
-    q_square_low <= low_product(sample_q[7:0], sample_q);
+    for (int p = 0; p < PRODUCTS; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        nibble[p][k] <= nibble_product(first_operand[p][4*k +: 4], k == 3, second_operand[p]);
+      end
+    end
+  end
+
+  // Full products
+  logic               full_valid;
+  logic               full_first;
+  logic               full_last;
+  logic signed [31:0] product [PRODUCTS];
+
+  always_ff @(posedge root_clk) begin
+    if (root_reset) begin
+      full_valid <= 1'b0;
+      full_first <= 1'b0;
+      full_last <= 1'b0;
+    end else begin
+      full_valid <= product_valid;
+      full_first <= product_first;
+      full_last <= product_last;
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
+    for (int p = 0; p < PRODUCTS; p++) begin
+      product[p] <= (32'(nibble[p][3]) <<< 12) + (32'(nibble[p][2]) <<< 8)
+                  + (32'(nibble[p][1]) <<< 4) + 32'(nibble[p][0]);
+    end
   end
 
   // Scaled terms
@@ -167,9 +200,9 @@ module detector (
   logic signed [32:0] power_sum;
 
   always_comb begin
-    real_sum = (33'(ii_high) <<< 8) + 33'(ii_low) + (33'(qq_high) <<< 8) + 33'(qq_low);
-    imag_sum = (33'(qi_high) <<< 8) + 33'(qi_low) - (33'(iq_high) <<< 8) - 33'(iq_low);
-    power_sum = (33'(i_square_high) <<< 8) + 33'(i_square_low) + (33'(q_square_high) <<< 8) + 33'(q_square_low);
+    real_sum = 33'(product[0]) + 33'(product[1]);
+    imag_sum = 33'(product[2]) - 33'(product[3]);
+    power_sum = 33'(product[4]) + 33'(product[5]);
   end
 
   logic               term_first;
@@ -185,19 +218,19 @@ module detector (
       term_first <= 1'b0;
       term_last <= 1'b0;
     end else begin
-      term_first <= product_first;
-      term_last <= product_last;
+      term_first <= full_first;
+      term_last <= full_last;
     end
   end
 
   always_ff @(posedge root_clk) begin
-    if (product_valid) begin
+    if (full_valid) begin
       power_term <= 24'(power_sum >>> 8);
     end else begin
       power_term <= '0;
     end
 
-    if (product_valid && !product_first) begin
+    if (full_valid && !full_first) begin
       real_term <= 25'(real_sum >>> 8);
       imag_term <= 25'(imag_sum >>> 8);
     end else begin
@@ -242,6 +275,15 @@ module detector (
   end
 
   // Slot sums held for the back end
+  // The tags are copied here at slot_done. Read straight from the capture
+  // registers, they would be overwritten on the edge that writes the record
+  // when two slots of 16 estimates follow each other.
+  logic               held_kind;
+  logic [2:0]         held_channel;
+  logic [8:0]         held_modem;
+  logic [2:0]         held_repeat;
+  logic               held_store;
+  logic [3:0]         held_probe;
   logic signed [37:0] held_real;
   logic signed [37:0] held_imag;
   logic [23:0]        held_shift;
@@ -250,6 +292,12 @@ module detector (
 
   always_ff @(posedge root_clk) begin
     if (slot_done) begin
+      held_kind <= tag_kind;
+      held_channel <= tag_channel;
+      held_modem <= tag_modem;
+      held_repeat <= tag_repeat;
+      held_store <= tag_store;
+      held_probe <= tag_probe;
       held_real <= real_accumulator;
       held_imag <= imag_accumulator;
       held_shift <= shift_onehot;
@@ -297,6 +345,11 @@ module detector (
   end
 
   // CORDIC
+  // The angle of each stage is added one cycle after the stage, from the
+  // directions it registered, to keep the adders off the select paths. The
+  // final angle then lags the final x by one cycle and is read by the record.
+  logic [1:0] cordic_directions [8];
+
   for (genvar stage = 0; stage < 8; stage++) begin : cordic
     detector_cordic_stage #(
       .SHIFT(2 * stage)
@@ -304,11 +357,14 @@ module detector (
       .clock(root_clk),
       .x_in(cordic_x[stage]),
       .y_in(cordic_y[stage]),
-      .z_in(cordic_z[stage]),
       .x_out(cordic_x[stage + 1]),
       .y_out(cordic_y[stage + 1]),
-      .z_out(cordic_z[stage + 1])
+      .directions(cordic_directions[stage])
     );
+
+    always_ff @(posedge root_clk) begin
+      cordic_z[stage + 1] <= cordic_z[stage] + stage_angle(stage, cordic_directions[stage]);
+    end
   end
 
   // Metric offset and threshold margin
@@ -363,12 +419,12 @@ module detector (
 
   always_ff @(posedge root_clk) begin
     if (result_delay[10]) begin
-      det_modem <= tag_modem;
-      det_channel <= tag_channel;
-      det_kind <= tag_kind;
-      det_repeat <= tag_repeat;
-      det_store <= tag_store;
-      det_probe <= tag_probe;
+      det_modem <= held_modem;
+      det_channel <= held_channel;
+      det_kind <= held_kind;
+      det_repeat <= held_repeat;
+      det_store <= held_store;
+      det_probe <= held_probe;
       det_detected <= threshold_test >= 0;
       det_metric <= metric_offset + signed'({3'b000, magnitude_log});
       det_timing <= -(cordic_z[8] >>> 1);

@@ -2,27 +2,20 @@
 // The direction of the second iteration is the sign of the first iteration's
 // y, which is known only late in the cycle. So we form both possible results
 // straight from the stage inputs and select one with that sign at the end.
-module detector_cordic_stage
-  import arabis_tables_pkg::*;
-#(
+// The angle is not summed here. The stage hands on its two directions instead.
+module detector_cordic_stage #(
   parameter int SHIFT = 0
 ) (
   input  logic               clock,
   input  logic signed [17:0] x_in,
   input  logic signed [17:0] y_in,
-  input  logic signed [15:0] z_in,
   output logic signed [17:0] x_out,
   output logic signed [17:0] y_out,
-  output logic signed [15:0] z_out
+  output logic [1:0]         directions
 );
 
   localparam int NEXT = SHIFT + 1;
   localparam int LOW_WIDTH = NEXT + 1;
-
-  localparam logic signed [15:0] ANGLE_UP_UP = atan_entry(SHIFT) + atan_entry(NEXT);
-  localparam logic signed [15:0] ANGLE_UP_DOWN = atan_entry(SHIFT) - atan_entry(NEXT);
-  localparam logic signed [15:0] ANGLE_DOWN_UP = atan_entry(NEXT) - atan_entry(SHIFT);
-  localparam logic signed [15:0] ANGLE_DOWN_DOWN = -(atan_entry(SHIFT) + atan_entry(NEXT));
 
   // First iteration
   // x1 = x_in + x_step + x_carry and y1 = y_in + y_step + y_carry, with the
@@ -74,22 +67,18 @@ module detector_cordic_stage
   logic signed [17:0] x_negative;
   logic signed [17:0] y_positive;
   logic signed [17:0] y_negative;
-  logic signed [15:0] z_positive;
-  logic signed [15:0] z_negative;
 
   always_comb begin
     x_positive = x_in + x_step + y_in_next + y_step_next + {17'b0, x_carry} + {17'b0, y_low_carry};
     x_negative = x_in + x_step + ~y_in_next + ~y_step_next + {17'b0, x_carry} + {17'b0, ~y_low_carry} + 18'd1;
     y_positive = y_in + y_step + ~x_in_next + ~x_step_next + {17'b0, y_carry} + {17'b0, ~x_low_carry} + 18'd1;
     y_negative = y_in + y_step + x_in_next + x_step_next + {17'b0, y_carry} + {17'b0, x_low_carry};
-    z_positive = z_in + (first_positive ? ANGLE_UP_UP : ANGLE_DOWN_UP);
-    z_negative = z_in + (first_positive ? ANGLE_UP_DOWN : ANGLE_DOWN_DOWN);
   end
 
   always_ff @(posedge clock) begin
     x_out <= second_positive ? x_positive : x_negative;
     y_out <= second_positive ? y_positive : y_negative;
-    z_out <= second_positive ? z_positive : z_negative;
+    directions <= {first_positive, second_positive};
   end
 
 endmodule

@@ -3,7 +3,7 @@ module detector_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int MAX_LATENCY = 16;
+  localparam int MAX_LATENCY = 17;
 
   // DUT
   logic               root_clk = 1'b0;
