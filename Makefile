@@ -75,25 +75,28 @@ $(B)/stamps/scan: $(B)/4_place.odb flow/scan.tcl $(COMMON) $(SDC) FORCE
 $(B)/5_scan.odb: $(B)/stamps/scan
 	$(call openroad_stage,flow/scan.tcl)
 
-$(B)/stamps/cts: $(B)/5_scan.odb flow/cts.tcl flow/$(DESIGN)/clock.tcl $(COMMON) $(SDC) FORCE
+$(B)/stamps/cts: $(B)/5_scan.odb flow/cts.tcl flow/hold.tcl flow/$(DESIGN)/clock.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(B)/6_cts.odb: $(B)/stamps/cts
-	$(call openroad_stage,flow/cts.tcl)
+	FLOW_CORNERS=slow $(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts_setup.log
+	FLOW_CORNERS=fast HOLD_IN=6_cts_setup HOLD_OUT=6_cts_fast $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/6_cts_fast.log
+	FLOW_CORNERS=slow HOLD_IN=6_cts_fast HOLD_OUT=6_cts $(call openroad_stage,flow/hold.tcl)
 
 $(B)/stamps/route: $(B)/6_cts.odb flow/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(B)/7_route.odb: $(B)/stamps/route
-	$(call openroad_stage,flow/route.tcl)
+	FLOW_CORNERS=slow $(call openroad_stage,flow/route.tcl)
 
 $(B)/stamps/finish: $(B)/7_route.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(B)/8_finish.odb: $(B)/stamps/finish
 	FINISH_IN=7_route FINISH_OUT=8_finish $(call openroad_stage,flow/finish.tcl)
 
-$(B)/stamps/eco: $(B)/8_finish.odb flow/eco.tcl flow/$(DESIGN)/eco.tcl $(COMMON) $(SDC) FORCE
+$(B)/stamps/eco: $(B)/7_route.odb flow/eco.tcl flow/$(DESIGN)/eco.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(B)/9_eco.odb: $(B)/stamps/eco
-	$(call openroad_stage,flow/eco.tcl)
+	FLOW_CORNERS=fast ECO_IN=7_route ECO_OUT=9_eco_fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/9_eco_fast.log
+	FLOW_CORNERS=slow ECO_IN=9_eco_fast ECO_OUT=9_eco $(call openroad_stage,flow/eco.tcl)
 
 $(B)/stamps/final: $(B)/9_eco.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)

@@ -20,13 +20,9 @@ report_clock_skew -digits 1 >> $build/reports/6_cts_tree.latency.rpt
 report_clock_arrivals $build/reports/6_cts_tree.arrivals.rpt
 write_db $build/6_cts_tree.odb
 
-# Repair at the slow corner for setup and at both corners for hold
-# The kit's hold buffers are barred from synthesis with the other fractional
-# sizes. Hold repair may use them, since one gives the delay of several
-# plain buffers in one site.
+# Setup repair at the slow corner
+# Hold follows in hold.tcl, one corner a session.
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
-unset_dont_use [get_lib_cells $hold_buffers]
-repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
 detailed_placement
 global_connect
 check_placement -verbose
@@ -38,4 +34,4 @@ report_stage 6_cts
 report_clock_latency -include_internal_latency -digits 1 > $build/reports/6_cts.latency.rpt
 report_clock_skew -digits 1 >> $build/reports/6_cts.latency.rpt
 report_clock_arrivals $build/reports/6_cts.arrivals.rpt
-save_stage 6_cts
+save_stage 6_cts_setup

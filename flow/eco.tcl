@@ -1,10 +1,16 @@
-# ECO round on the finished database
+# ECO round on the routed database, at the corner that FLOW_CORNERS names
+# The round runs once at the fast corner for hold and once at the slow corner
+# for setup and hold, each on parasitics extracted from its own input.
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage 8_finish.odb
+set input $::env(ECO_IN)
+set name $::env(ECO_OUT)
+load_stage $input.odb
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} { read_spef -corner $corner $build/8_finish.spef }
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 unset_dont_use [get_lib_cells $hold_buffers]
+report_stage ${name}_before
 
 # Cells before the edits
 set block [ord::get_db_block]
@@ -25,16 +31,16 @@ global_connect
 # incremental routers connect them again.
 set touched {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set inst_name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
 set wires 0
-dict for {name net} $touched {
+dict for {net_name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -48,7 +54,7 @@ filler_placement $fill_cells
 global_connect
 check_supplies
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-  -output_drc $build/reports/9_eco_drc.rpt
-check_antennas -report_file $build/reports/9_eco_antennas.rpt
+  -output_drc $build/reports/${name}_drc.rpt
+check_antennas -report_file $build/reports/${name}_antennas.rpt
 
-save_stage 9_eco
+save_stage $name

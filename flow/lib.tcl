@@ -11,13 +11,20 @@ proc stage_error {message} {
 }
 
 # Technology, cells and macros, with the slow and fast Liberty views
+# A stage that repairs hold or judges divided clocks loads one corner
+# (FLOW_CORNERS), because with both loaded the timer gives a divided clock the
+# slow latency up to its divider at the fast corner too, and hold repair on
+# both together took 25 minutes where one corner took half a minute.
 proc read_views {} {
   global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs
+  set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
-  define_corners slow fast
-  foreach lib [concat $slow_libs $macro_libs] { read_liberty -corner slow $lib }
-  foreach lib [concat $fast_libs $macro_libs] { read_liberty -corner fast $lib }
+  define_corners {*}$corners
+  foreach corner $corners {
+    set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+    foreach lib [concat $libs $macro_libs] { read_liberty -corner $corner $lib }
+  }
 }
 
 # Reads an SDC and stops on any timer warning, such as a name that matches

@@ -43,7 +43,11 @@ write_db $build/4_place_global.odb
 # Electrical and timing repair, then legalization
 # Setup is repaired here on ideal clocks so that the tree and the router start
 # from a netlist that nearly meets the root period. Hold waits for the tree.
+# The scan enable reaches every scan flop, and the mode's case analysis would
+# hide it from electrical repair, so it is freed here to get its buffer tree.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
 detailed_placement
 global_connect

@@ -1,4 +1,6 @@
 # Global and detailed routing
+# This stage runs at the slow corner alone. Hold was repaired on the tree at
+# each corner, and the ECO round checks it again on extracted parasitics.
 source flow/lib.tcl
 set ::clock_tree_built 1
 load_stage 6_cts.odb
@@ -12,7 +14,6 @@ global_route -congestion_report_file $build/reports/7_route_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
 detailed_placement
 global_connect
 global_route -end_incremental

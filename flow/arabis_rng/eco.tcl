@@ -1,5 +1,7 @@
-# arabis_rng ECO edits on the extracted database
-# Setup and hold misses left after routing are repaired on the extracted
-# parasitics, and the incremental route then connects the new and resized cells.
-repair_timing -setup -setup_margin 0 -max_passes $repair_passes
+# arabis_rng ECO edits
+# Hold is repaired at either corner, and setup only in the slow round, with no
+# margin, since the parasitics are extracted.
+if {"slow" in $::env(FLOW_CORNERS)} {
+  repair_timing -setup -setup_margin 0 -max_passes $repair_passes
+}
 repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
