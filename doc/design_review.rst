@@ -184,8 +184,15 @@ named by their ``+test=`` argument.
        the true hypothesis in 45 of 150 start phases and otherwise landed up
        to two steps (1/4 sample) away.
      - high
-     - Open. The fix is an exact ``SI^2 + SQ^2`` from one multiplier shared
-       by the lanes at the end of each pass, with the record field and the
-       result word rescaled. It changes the specification, the model and the
-       rotator bank, and is not built yet.
-     - to be a directed ``probe_mix`` check of ``h*`` against the true delay
+     - ``M`` is the exact power ``SI^2 + SQ^2``, compared at 64 bits. One
+       squarer shared by the lanes forms it from byte products over a
+       seven-stage pipeline, SI and SQ of a lane in consecutive cycles. The
+       search record carries ``M`` as its leading-one position and the 26
+       bits below it, and the result word keeps the top byte of that field.
+     - Rotator bank unit testbench, which now requires the true hypothesis
+       on every clean 2,048-subcarrier ramp. Over 150 evenly spread start
+       phases it is found in 150 at ``LANES`` 2, 3, 4 and 6, against 51
+       when the testbench's reference takes the old magnitude on the same
+       ramps. The model self-test's 16-subcarrier ramp now lands on its
+       delay of 40 instead of 29. The block bench compares every search
+       record with the model.

@@ -444,15 +444,36 @@ offset correction assistance" (section 1.2) staggers its phases.
 
 A pass runs ``LANES`` hypotheses (``pass*LANES`` to ``pass*LANES + LANES - 1``)
 over all estimates of the probe, one estimate per root cycle, so 24/``LANES``
-passes cover the search. At the end of each pass each lane gives::
+passes cover the search. At the end of each pass each lane gives the power of
+its sums::
 
-    M(h) = max(|SI|, |SQ|) + (min(|SI|, |SQ|) >> 1)
+    M(h) = SI*SI + SQ*SQ                      64-bit unsigned
 
-The best hypothesis ``h*`` has the largest ``M``, and the lowest ``h`` wins a
-tie. Its delay ``D(h*)`` is the fine timing.
+The best hypothesis ``h*`` has the largest ``M``, compared at all 64 bits, and
+the lowest ``h`` wins a tie. Its delay ``D(h*)`` is the fine timing.
+
+We need the exact power here. On 2,048 subcarriers the neighbouring hypothesis
+drifts by 1/16 turn across the probe and loses only about 1.3% of the power,
+while an estimate such as ``max + min/2`` varies by up to 12% with the angle of
+the sums and would often pick a neighbour. The lanes share one squarer after
+the pass. It takes ``SI`` of a lane in one cycle and ``SQ`` in the next, built
+from byte products that are summed in the following stages, so the evaluation
+of a pass takes ``2*LANES`` root cycles plus a seven-stage pipeline.
 
 Search record and replay
 ------------------------
+
+The search record carries ``M(h*)`` in a 32-bit field ``F`` made of the
+position of its leading one and the 26 bits below it::
+
+    n = position of the leading one of M      (0 when M == 0)
+    f = ((M << (63 - n)) >> 37) & (2^26 - 1)
+    F = n * 2^26 + f
+
+``F`` never falls when ``M`` rises, and below ``2^27`` it holds ``M`` exactly
+except that ``M = 0`` and ``M = 1`` both give 0. For example, ``SI = 3`` and
+``SQ = -4`` give ``M = 25``, ``n = 4``, ``f = 0x2400000`` and
+``F = 0x12400000``.
 
 The search record of the probe is handed to egress first. Then the replay
 reads the probe once more and sends ``(sat16(xr), sat16(xi))`` with the
@@ -534,7 +555,7 @@ apart, so none is ever delayed.
    * - 47:32
      - fine timing ``D(h*)`` (0 when not detected)
    * - 31:0
-     - ``M(h*)`` (0 when not detected)
+     - ``F``, the field of ``M(h*)`` (0 when not detected)
 
 Result tables
 -------------
@@ -559,7 +580,7 @@ in the ``fakeram7_256x32`` bank chosen by modem bit 0, at row ``modem[8:1]``:
      - fine timing limited to 14 bits
    * - 15:8
      - metric ``>>> 4`` limited to 8 bits
-     - ``M(h*) >> 24`` limited to 8 bits
+     - ``F >> 24``, which is ``n`` and the two bits below the leading one
    * - 7:0
      - ``power >> 6``
      - ``h*``

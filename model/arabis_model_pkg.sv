@@ -200,10 +200,17 @@ package arabis_model_pkg;
     xi = (i_value * s + q_value * c) >>> 14;
   endfunction
 
-  function automatic longint magnitude_estimate(longint si, longint sq);
-    longint a = absolute(si);
-    longint b = absolute(sq);
-    return (a > b) ? a + (b >> 1) : b + (a >> 1);
+  function automatic logic [63:0] hypothesis_power(longint si, longint sq);
+    return 64'(si * si) + 64'(sq * sq);
+  endfunction
+
+  // leading-one position and the 26 bits below it
+  function automatic logic [31:0] power_field(logic [63:0] power);
+    logic [63:0] normalized;
+    int n = 0;
+    for (int b = 0; b < 64; b++) if (power[b]) n = b;
+    normalized = power << (63 - n);
+    return {6'(n), normalized[62:37]};
   endfunction
 
   function automatic logic [31:0] tap_word(longint i_value, longint q_value);
@@ -226,8 +233,7 @@ package arabis_model_pkg;
       return {record[53], 1'b0, timing[13:0], metric[7:0], record[13:6]};
     end
     fine = saturate(signed16(record[47:32]), 14);
-    magnitude = longint'(record[31:0]) >> 24;
-    if (magnitude > 255) magnitude = 255;
+    magnitude = longint'(record[31:24]);
     return {record[53], 1'b1, fine[13:0], magnitude[7:0], 3'b000, record[52:48]};
   endfunction
 
@@ -577,7 +583,8 @@ package arabis_model_pkg;
     function void search(probe_t probe);
       record_t record;
       search_summary_t summary;
-      longint coarse, delay, increment, si, sq, xr, xi, best_magnitude, value;
+      longint coarse, delay, increment, si, sq, xr, xi;
+      logic [63:0] best_power, power;
       int best, count;
       logic [31:0] taps [$];
       logic [31:0] estimate;
@@ -597,7 +604,7 @@ package arabis_model_pkg;
       coarse = probe.best_timing;
       count = 16 * probe.length;
       best = 0;
-      best_magnitude = -1;
+      best_power = '0;
       for (int h = 0; h < HYPOTHESES; h++) begin
         increment = wrap(2 * wrap(coarse + h - 12, 16), 16);
         si = 0;
@@ -608,19 +615,19 @@ package arabis_model_pkg;
           si = wrap(si + xr, 32);
           sq = wrap(sq + xi, 32);
         end
-        value = magnitude_estimate(si, sq);
-        if (value > best_magnitude) begin
-          best_magnitude = value;
+        power = hypothesis_power(si, sq);
+        if (h == 0 || power > best_power) begin
+          best_power = power;
           best = h;
         end
       end
 
       delay = wrap(coarse + best - 12, 16);
-      record.data = {1'b1, 9'(probe.modem), 1'b1, 5'(best), 16'(delay), 32'(best_magnitude)};
+      record.data = {1'b1, 9'(probe.modem), 1'b1, 5'(best), 16'(delay), power_field(best_power)};
       searches.push_back(record);
       summary.hypothesis = best;
       summary.fine = int'(delay);
-      summary.magnitude = best_magnitude;
+      summary.magnitude = longint'(power_field(best_power));
       search_log.push_back(summary);
 
       // replay of the winning hypothesis into the tap unit

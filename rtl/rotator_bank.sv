@@ -54,6 +54,7 @@ module rotator_bank #(
   localparam int PASS_BITS = $clog2(PASSES);
   localparam logic [LANE_BITS-1:0] LAST_LANE = LANE_BITS'(LANES - 1);
   localparam logic [PASS_BITS-1:0] LAST_PASS = PASS_BITS'(PASSES - 1);
+  localparam int EVALUATE_DEPTH = 7;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -89,7 +90,8 @@ module rotator_bank #(
   logic [15:0] pass_delay;
   logic [4:0]  best_h;
   logic [15:0] best_delay;
-  logic [31:0] best_metric;
+  logic [63:0] best_metric;
+  logic [31:0] best_field;
 
   logic        start_seen;
   logic        taken_seen;
@@ -119,22 +121,37 @@ module rotator_bank #(
 
   logic        evaluating;
   logic [LANE_BITS-1:0] evaluate_lane;
-  logic        selected_valid;
-  logic [LANE_BITS-1:0] selected_index;
-  logic signed [31:0] selected_i;
-  logic signed [31:0] selected_q;
-  logic        magnitude_valid;
-  logic        order_valid;
+  logic        evaluate_quadrature;
+  logic [EVALUATE_DEPTH:1] stage_valid;
+  logic [5:1]  stage_quadrature;
+  logic [LANE_BITS-1:0] stage_lane [1:EVALUATE_DEPTH];
+  logic signed [31:0] selected_sum;
+  logic signed [31:0] waiting_sum;
+  logic [31:0] sum_magnitude;
+  logic [3:0][15:0] byte_square;
+  logic [15:0] cross_01;
+  logic [15:0] cross_02;
+  logic [15:0] cross_03;
+  logic [15:0] cross_12;
+  logic [15:0] cross_13;
+  logic [15:0] cross_23;
+  logic [63:0] square_outer;
+  logic [16:0] square_middle;
+  logic [63:0] square;
+  logic [63:0] square_in_phase;
+  logic [63:0] power;
+  logic [63:0] power_held;
+  logic [5:0]  lead_next;
+  logic [5:0]  power_lead;
+  logic [31:0] lane_field;
   logic        metric_valid;
-  logic [LANE_BITS-1:0] magnitude_index;
-  logic [LANE_BITS-1:0] order_index;
   logic [LANE_BITS-1:0] metric_index;
-  logic [31:0] magnitude_i;
-  logic [31:0] magnitude_q;
-  logic [31:0] larger;
-  logic [31:0] smaller;
-  logic [31:0] lane_metric;
   logic        evaluation_done;
+
+  // Only bits 62:37 of the normalized power go into the record field.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] normalized;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [31:0] magnitude(input logic signed [31:0] value);
     return value[31] ? 32'(-value) : 32'(value);
@@ -358,11 +375,13 @@ module rotator_bank #(
       best_h <= '0;
       best_delay <= current_detected ? current_timing - 16'd12 : '0;
       best_metric <= '0;
+      best_field <= '0;
     end
 
     if (state == EVALUATE) begin
-      if (metric_valid && lane_metric > best_metric) begin
-        best_metric <= lane_metric;
+      if (metric_valid && power_held > best_metric) begin
+        best_metric <= power_held;
+        best_field <= lane_field;
         best_h <= pass_first + 5'(metric_index);
         best_delay <= pass_delay + 16'(metric_index);
       end
@@ -374,7 +393,7 @@ module rotator_bank #(
     end
   end
 
-  assign search_record = {1'b1, current_modem, current_detected, best_h, best_delay, best_metric};
+  assign search_record = {1'b1, current_modem, current_detected, best_h, best_delay, best_field};
 
   // store reads
   // A request is decided in a phase 0 or 2 cycle and the request registers change only at the
@@ -475,52 +494,111 @@ module rotator_bank #(
     );
   end
 
-  // pass evaluation, one lane per cycle
-  // The lanes lie apart, so the selected sums get a register of their own
-  // ahead of the absolute values.
+  // pass evaluation
+  // Each lane's power SI^2 + SQ^2 comes from one squarer that takes SI in one cycle and SQ in
+  // the next. It is compared at its full 64 bits, and only the record field is shortened.
   always_ff @(posedge root_clk) begin
     if (root_reset) begin
       evaluating <= 1'b0;
-      selected_valid <= 1'b0;
-      magnitude_valid <= 1'b0;
-      order_valid <= 1'b0;
-      metric_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
       if (state == RUN && pass_end && !replaying) begin
         evaluating <= 1'b1;
-      end else if (evaluating && evaluate_lane == LAST_LANE) begin
+      end else if (evaluating && evaluate_lane == LAST_LANE && evaluate_quadrature) begin
         evaluating <= 1'b0;
       end
-      selected_valid <= evaluating;
-      magnitude_valid <= selected_valid;
-      order_valid <= magnitude_valid;
-      metric_valid <= order_valid;
+      stage_valid[5:1] <= {stage_valid[4:1], evaluating};
+      stage_valid[6] <= stage_valid[5] && stage_quadrature[5];
+      stage_valid[7] <= stage_valid[6];
     end
   end
 
   always_ff @(posedge root_clk) begin
     if (!evaluating) begin
       evaluate_lane <= '0;
+      evaluate_quadrature <= 1'b0;
     end else begin
-      evaluate_lane <= evaluate_lane + LANE_BITS'(1);
+      evaluate_quadrature <= !evaluate_quadrature;
+      if (evaluate_quadrature) begin
+        evaluate_lane <= evaluate_lane + LANE_BITS'(1);
+      end
     end
 
-    selected_index <= evaluate_lane;
-    selected_i <= lane_sum_i[evaluate_lane];
-    selected_q <= lane_sum_q[evaluate_lane];
-
-    magnitude_index <= selected_index;
-    magnitude_i <= magnitude(selected_i);
-    magnitude_q <= magnitude(selected_q);
-
-    order_index <= magnitude_index;
-    larger <= magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
-    smaller <= magnitude_i > magnitude_q ? magnitude_q : magnitude_i;
-
-    metric_index <= order_index;
-    lane_metric <= larger + (smaller >> 1);
+    stage_lane[1] <= evaluate_lane;
+    for (int stage = 2; stage <= EVALUATE_DEPTH; stage++) begin
+      stage_lane[stage] <= stage_lane[stage - 1];
+    end
+    stage_quadrature <= {stage_quadrature[4:1], evaluate_quadrature};
   end
 
+  // selected sum and its magnitude
+  // The lanes lie apart, so the selected sum gets a register of its own ahead of the
+  // absolute value. SQ of a lane is taken with its SI and waits one cycle.
+  always_ff @(posedge root_clk) begin
+    if (!evaluate_quadrature) begin
+      selected_sum <= lane_sum_i[evaluate_lane];
+      waiting_sum <= lane_sum_q[evaluate_lane];
+    end else begin
+      selected_sum <= waiting_sum;
+    end
+    sum_magnitude <= magnitude(selected_sum);
+  end
+
+  // byte products of the square
+  // A 16x16 product does not fit one root cycle at the slow corner. With the magnitude as bytes
+  // a3..a0, the square is the four byte squares side by side plus twice the six cross products.
+  always_ff @(posedge root_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      byte_square[k] <= 16'(sum_magnitude[8*k +: 8]) * 16'(sum_magnitude[8*k +: 8]);
+    end
+    cross_01 <= 16'(sum_magnitude[7:0]) * 16'(sum_magnitude[15:8]);
+    cross_02 <= 16'(sum_magnitude[7:0]) * 16'(sum_magnitude[23:16]);
+    cross_03 <= 16'(sum_magnitude[7:0]) * 16'(sum_magnitude[31:24]);
+    cross_12 <= 16'(sum_magnitude[15:8]) * 16'(sum_magnitude[23:16]);
+    cross_13 <= 16'(sum_magnitude[15:8]) * 16'(sum_magnitude[31:24]);
+    cross_23 <= 16'(sum_magnitude[23:16]) * 16'(sum_magnitude[31:24]);
+  end
+
+  // square
+  // Cross products of equal weight meet only at 2^24, so the rest pack side by side into
+  // two words and the square takes two adds.
+  always_ff @(posedge root_clk) begin
+    square_outer <= byte_square
+                    + {7'd0, cross_23, 16'd0, cross_01, 9'd0}
+                    + {15'd0, cross_13, cross_02, 17'd0};
+    square_middle <= 17'(cross_03) + 17'(cross_12);
+    square <= square_outer + {22'd0, square_middle, 25'd0};
+  end
+
+  // power of the lane
+  always_ff @(posedge root_clk) begin
+    if (!stage_quadrature[5]) begin
+      square_in_phase <= square;
+    end
+    power <= square_in_phase + square;
+  end
+
+  // leading one of the power
+  always_comb begin
+    lead_next = '0;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      if (power[bit_index]) begin
+        lead_next = 6'(bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
+    power_lead <= lead_next;
+    power_held <= power;
+  end
+
+  // record field: leading one and the 26 bits below it
+  assign normalized = power_held << (6'd63 - power_lead);
+  assign lane_field = {power_lead, normalized[62:37]};
+
+  assign metric_valid = stage_valid[EVALUATE_DEPTH];
+  assign metric_index = stage_lane[EVALUATE_DEPTH];
   assign evaluation_done = metric_valid && metric_index == LAST_LANE;
 
   // replay to the tap unit

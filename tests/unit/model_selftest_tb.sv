@@ -129,7 +129,12 @@ module model_selftest_tb;
       expect_equal("rotate quarter turn I", xr, 0);
       expect_equal("rotate quarter turn Q", xi, 1000);
     end
-    expect_equal("M(3,-4)", magnitude_estimate(3, -4), 5);
+    expect_equal("power (3,-4)", hypothesis_power(3, -4), 25);
+    expect_equal("power full scale", hypothesis_power(-2147483648, -2147483648), 64'h8000_0000_0000_0000);
+    expect_equal("field of 25", power_field(25), 32'h1240_0000);
+    expect_equal("field of 0", power_field(0), 0);
+    expect_equal("field of 1", power_field(1), 0);
+    expect_equal("field of 2^63", power_field(64'h8000_0000_0000_0000), 32'hFC00_0000);
     expect_equal("tap (16384,0)", tap_word(16384, 0), 32'h3FF8001C);
     expect_equal("tap (0,0)", tap_word(0, 0), 0);
     expect_equal("tap full scale", tap_word(-32768, -32768), 32'h8003FFDF);
@@ -137,6 +142,8 @@ module model_selftest_tb;
     // result words
     expect_equal("result word detection", result_word({1'b0, 9'd3, 1'b1, 1'b0, 3'd1, 3'd0, 16'hF448, 16'd10000, 14'd9215}),
                  32'h9FFF808F);
+    expect_equal("result word search", result_word({1'b1, 9'd3, 1'b1, 5'd7, 16'd100, 32'h1240_0000}),
+                 32'hC064_1207);
     expect_equal("result word failed search", result_word({1'b1, 9'd3, 54'd0}), 32'h4000_0000);
 
     // one R = 2 probe through the whole model
@@ -170,12 +177,12 @@ module model_selftest_tb;
                    {1'b0, 9'd9, 1'b1, 1'b1, 3'd2, 3'd1, 16'd144, 16'd41, 14'd6120});
       expect_equal("repeat 1 sampled at", model.detections[1].quarter, 228);
       expect_equal("search records", model.searches.size(), 1);
-      expect_equal("search record", model.searches[0].data, {1'b1, 9'd9, 1'b1, 5'd0, 16'd29, 32'd259318});
+      expect_equal("search record", model.searches[0].data, {1'b1, 9'd9, 1'b1, 5'd11, 16'd40, 32'h8fa1083d});
       expect_equal("beats", model.beats.size(), 4);
       expect_equal("beat 0", model.beats[0].data[127:64], 64'h20c0061b20c803db);
       expect_equal("beat 0", model.beats[0].data[63:0], 64'h20c801db20c8001b);
-      expect_equal("beat 3", model.beats[3].data[127:64], 64'h20c00adb20c008db);
-      expect_equal("beat 3", model.beats[3].data[63:0], 64'h20b80d5b20c00b5b);
+      expect_equal("beat 3", model.beats[3].data[127:64], 64'h20c0045b20c8025b);
+      expect_equal("beat 3", model.beats[3].data[63:0], 64'h20c8005b20c004db);
       expect_equal("last beat", model.beats[3].last, 1);
       expect_equal("not last beat", model.beats[2].last, 0);
       expect_equal("store idle", model.store_state, STORE_IDLE);

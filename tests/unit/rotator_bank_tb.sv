@@ -136,6 +136,9 @@ module rotator_bank_tb;
   logic [15:0] plan_timing [16][8];
   bit          plan_detected [16];
   logic [15:0] plan_coarse [16];
+  int          plan_phase [16];
+  int          ramps_searched = 0;
+  int          ramps_found = 0;
 
   // expected traffic
   typedef struct {
@@ -202,7 +205,7 @@ module rotator_bank_tb;
     return coarse + 16'(h) - 16'd12;
   endfunction
 
-  function automatic logic [31:0] hypothesis_metric(input int probe, input int h);
+  function automatic logic [63:0] hypothesis_power(input int probe, input int h);
     logic [15:0]        delay;
     logic [15:0]        step;
     logic [15:0]        angle;
@@ -212,10 +215,6 @@ module rotator_bank_tb;
     longint             xi;
     int                 sum_i;
     int                 sum_q;
-    longint             magnitude_i;
-    longint             magnitude_q;
-    longint             larger;
-    longint             smaller;
 
     delay = hypothesis_delay(plan_coarse[probe], h);
     step = {delay[14:0], 1'b0};
@@ -228,11 +227,26 @@ module rotator_bank_tb;
       sum_i += int'(xr);
       sum_q += int'(xi);
     end
-    magnitude_i = sum_i < 0 ? -longint'(sum_i) : longint'(sum_i);
-    magnitude_q = sum_q < 0 ? -longint'(sum_q) : longint'(sum_q);
-    larger = magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
-    smaller = magnitude_i > magnitude_q ? magnitude_q : magnitude_i;
-    return 32'(larger + (smaller >> 1));
+    return 64'(longint'(sum_i) * longint'(sum_i)) + 64'(longint'(sum_q) * longint'(sum_q));
+  endfunction
+
+  // record field: leading-one position n and the 26 bits below the leading one
+  function automatic logic [31:0] power_field(input logic [63:0] power);
+    int          lead;
+    logic [25:0] below;
+    lead = 0;
+    for (int b = 63; b > 0; b--) begin
+      if (power[b] && lead == 0) begin
+        lead = b;
+      end
+    end
+    below = '0;
+    for (int b = 0; b < 26; b++) begin
+      if (lead - 1 - b >= 0) begin
+        below[25 - b] = power[lead - 1 - b];
+      end
+    end
+    return {6'(lead), below};
   endfunction
 
   function automatic logic [15:0] saturate(input longint value);
@@ -281,7 +295,8 @@ module rotator_bank_tb;
 
     true_delay = plan_coarse[probe] + 16'(plan_offset[probe]);
     step = {true_delay[14:0], 1'b0};
-    start = 16'($urandom());
+    start = plan_phase[probe] < 0 ? 16'($urandom()) : 16'(plan_phase[probe]);
+    plan_phase[probe] = start;
     for (int k = 0; k < plan_length[probe] * 16; k++) begin
       angle = start - 16'(32'(step) * 32'(k));
       radians = 2.0 * 3.14159265358979 * real'(angle) / 65536.0;
@@ -322,8 +337,8 @@ module rotator_bank_tb;
   // Expected reads, records, replay and taps in list order.
   task automatic build_expected();
     int          best_h;
-    logic [31:0] best_metric;
-    logic [31:0] metric;
+    logic [63:0] best_power;
+    logic [63:0] power;
     logic [15:0] delay;
     logic [15:0] step;
     logic [15:0] angle;
@@ -349,23 +364,27 @@ module rotator_bank_tb;
       end
 
       best_h = 0;
-      best_metric = hypothesis_metric(p, 0);
+      best_power = hypothesis_power(p, 0);
       for (int h = 1; h < 24; h++) begin
-        metric = hypothesis_metric(p, h);
-        if (metric > best_metric) begin
-          best_metric = metric;
+        power = hypothesis_power(p, h);
+        if (power > best_power) begin
+          best_power = power;
           best_h = h;
         end
       end
       expected_records.push_back({1'b1, 9'(plan_modem[p]), 1'b1, 5'(best_h),
-                                  hypothesis_delay(plan_coarse[p], best_h), best_metric});
+                                  hypothesis_delay(plan_coarse[p], best_h), power_field(best_power)});
 
-      // A long clean probe must land near the delay of its ramp. M varies by up to 12% with the
-      // angle of the sums, which is more than the loss two hypotheses away on 2,048 estimates,
-      // so the search may end up to two hypotheses off.
-      if (plan_length[p] >= 64 && plan_noise[p] == 0) begin
-        check(best_h >= plan_offset[p] + 12 - 2 && best_h <= plan_offset[p] + 12 + 2,
-              $sformatf("probe %0d: ramp at h %0d, search found h %0d", p, plan_offset[p] + 12, best_h));
+      // A long clean probe must land exactly on the delay of its ramp. The RTL record is
+      // compared with this choice, so the count covers the RTL as well.
+      if (plan_length[p] >= 64 && plan_noise[p] == 0 && plan_amplitude[p] != 0) begin
+        ramps_searched++;
+        if (best_h == plan_offset[p] + 12) begin
+          ramps_found++;
+        end
+        check(best_h == plan_offset[p] + 12,
+              $sformatf("probe %0d: ramp at h %0d from phase %0d, search found h %0d", p, plan_offset[p] + 12,
+                        plan_phase[p], best_h));
       end
 
       for (int w = 0; w < plan_length[p] * 8; w++) begin
@@ -563,6 +582,7 @@ module rotator_bank_tb;
       plan_amplitude[p] = $urandom_range(1000, 46000);
       plan_noise[p] = $urandom_range(0, 3) == 0 ? 0 : $urandom_range(1, 4000);
       plan_offset[p] = $urandom_range(0, 23) - 12;
+      plan_phase[p] = -1;
       for (int r = 0; r < 8; r++) begin
         plan_pass[p][r] = $urandom_range(0, 2) != 0;
         plan_metric[p][r] = 16'($urandom_range(0, 4) * 40 - 60);
@@ -803,6 +823,25 @@ module rotator_bank_tb;
     run_search("after reset", 1'b1);
     check(plan_coarse[0] == 16'd2222, "coarse timing after reset");
 
+    // Clean 2,048-subcarrier ramps from 150 evenly spread start phases, two to a search
+    ramps_searched = 0;
+    ramps_found = 0;
+    for (int n = 0; n < 75; n++) begin
+      random_plan(2, 1);
+      for (int p = 0; p < 2; p++) begin
+        plan_base[p] = 128 * p;
+        plan_length[p] = 128;
+        plan_discarded[p] = 1'b0;
+        plan_repeats[p] = 1;
+        plan_noise[p] = 0;
+        plan_phase[p] = (2 * n + p) * 65536 / 150;
+        set_repeat(p, 0, 1'b1, 16'd100, 16'($urandom_range(0, 8000) - 4000));
+      end
+      store_latency = $urandom_range(2, 11);
+      run_search($sformatf("ramp %0d", n));
+    end
+    $display("clean ramps: true hypothesis found in %0d of %0d", ramps_found, ramps_searched);
+
     check(most_reserved == 32, $sformatf("credits reached %0d taps", most_reserved));
     $display("LANES %0d", LANES);
     $display("%0d passed, %0d failed", passed, failed);
@@ -813,7 +852,7 @@ module rotator_bank_tb;
   end
 
   initial begin
-    #1000000;
+    #20000000;
     $display("FAIL: time-out");
     $display("LANES %0d", LANES);
     $display("%0d passed, %0d failed", passed, failed + 1);

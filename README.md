@@ -55,8 +55,7 @@ Open: timing closure (placed `clk_root` slack of -359.5 ps is far from the
 5% goal), the
 clock trees, routing, the power grid analysis, DRC and LVS, and therefore
 sign-off. The design is **not signed off**. The misses are listed in
-`signoff/pending`. The search magnitude approximation is an open finding
-(R20 in the design review).
+`signoff/pending`.
 
 ## Layout of the repository
 
