@@ -25,11 +25,11 @@ has not been reached on this design yet.
 
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Ingress throughput | 1.0 subcarrier per root cycle | 1.0 | signoff bench, workload run (f321976) | met |
-| Detection record latency | at most 40 root cycles | 36 | signoff bench, workload run (f321976) | met |
-| Block testbench | every run passes | 11 of 11 | signoff bench (f321976) | met |
+| Ingress throughput | 1.0 subcarrier per root cycle | 1.0 | signoff bench, workload run (2e93c1b) | met |
+| Detection record latency | at most 40 root cycles | 36 | signoff bench, workload run (2e93c1b) | met |
+| Block testbench | every run passes | 11 of 11 | signoff bench (2e93c1b) | met |
 | Coverage | 90% lines and branches | passes | signoff coverage (f321976) | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30, 16 of 20 | signoff mutants (f321976) | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30, 16 of 20 | signoff mutants (2e93c1b) | met |
 | Cell count | nearest 50,000 with LANES 2 to 6 | 80,381 (LANES = 2) | trial-5 (f321976) | over the estimate, see R12 |
 | Starting utilization | 53% | 53.0% (core 252.72 x 126.36 um) | trial-5 (f321976) | met |
 | Setup, `clk_root`, SS | 0 ps | -359.5 ps after placement (TNS -106.3 ns) | trial-5 (f321976) | open |
