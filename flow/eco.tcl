@@ -50,7 +50,11 @@ dict for {net_name net} $touched {
 puts "ECO: [dict size $touched] nets touched, $wires wires removed"
 
 global_route -end_incremental
-filler_placement $fill_cells
+# Rows hold all three threshold flavours, and a gap takes a filler of its
+# neighbours' implant, so every flavour of each fill cell is offered.
+filler_placement [concat {*}[lmap cell $fill_cells {
+  lmap tag $vt_tags { regsub {_L$} $cell _$tag }
+}]]
 global_connect
 check_supplies
 detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \

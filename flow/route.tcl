@@ -19,13 +19,17 @@ global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage 7_global_route
+check_vt_share
 
 # Fill
 # Decaps and fillers go in before detailed routing, so the router sees them.
-filler_placement $fill_cells
+# Rows hold all three threshold flavours, and a gap takes a filler of its
+# neighbours' implant, so every flavour of each fill cell is offered.
+filler_placement [concat {*}[lmap cell $fill_cells {
+  lmap tag $vt_tags { regsub {_L$} $cell _$tag }
+}]]
 global_connect
 check_supplies
-check_vt_share
 
 detailed_route -output_drc $build/reports/7_route_drc.rpt \
   -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -verbose 1
