@@ -1000,11 +1000,14 @@ module arabis_rng_tb;
 
 
   // probe_mix: two probe windows and a ranging slot in one MAP, an absent modem, fifteen
-  // probes in one window, and a table with a stale word
+  // probes in one window, a table with a stale word, a probe found on an odd hypothesis,
+  // and two slots with chosen correlations
   task automatic run_probe_mix();
     int absent_found = 0;
     int unit = 0, detected_searches = 0, stale_records = 0;
     bit single_seen = 0;
+    int pair_records = 0;
+    logic [63:0] odd_search = '0;
     logic [27:0] many [$];
     logic [63:0] entry_search = '0, entry_detection = {18'd0, 16'h8000, 30'd0};
     scene = new(32'd71);
@@ -1109,8 +1112,44 @@ module arabis_rng_tb;
     check(stale_records == 2, "a word not written since the last swap matches nothing");
     check(single_seen, "the slot at word 51 with one nonzero subcarrier has metric -32768");
     check(searches_matched == 4 + 15 && beats_matched == 96 + 64,
+          $sformatf("%0d search records, %0d tap beats", searches_matched, beats_matched));
+
+    // A clean probe at delay -28 has coarse timing -27, so it wins on hypothesis 11 in lane 1.
+    // Each pair slot gives a correlation whose CORDIC magnitude sits one below a step of L,
+    // so an error of one in the magnitude shows in the metric.
+    wait_store_idle();
+    scene = new(32'd73);
+    scene.channel(0, 512);
+    scene.channel(1, 64);
+    scene.noise = 2.0;
+    load_table('{
+      header_word(0, 1, 1),
+      descriptor_word(177, 0, 0, 32),
+      header_word(0, 0, 0),
+      descriptor_word(178, 1, 0, 1),
+      descriptor_word(179, 1, 1, 1)});
+    commit();
+    scene.burst(0, 0, 32, 0, 1, 8000.0, -28.0, 0.3);
+    scene.burst(1, 0, 1, 0, 0, $sqrt(6923.0 ** 2 + 987.0 ** 2), 0.0, $atan2(-987.0, 6923.0),
+                0.0, SIGNAL_PAIR);
+    scene.burst(1, 1, 1, 0, 0, $sqrt(6183.0 ** 2 + 3138.0 ** 2), 0.0, $atan2(3138.0, -6183.0),
+                0.0, SIGNAL_PAIR);
+    send_symbols(0, 1);
+    wait_sent();
+    drain();
+
+    foreach (record_log[n]) begin
+      logic [63:0] record = record_log[n].data;
+      if (record[63] && record[62:54] == 177) odd_search = record;
+      if (!record[63] && (record[62:54] == 178 || record[62:54] == 179)) pair_records++;
+    end
+    check(odd_search[63] && odd_search[53] && odd_search[48] && $signed(odd_search[47:32]) == -28,
+          $sformatf("probe at delay -28 found on hypothesis %0d with fine timing %0d",
+                    odd_search[52:48], $signed(odd_search[47:32])));
+    check(pair_records == 2, "both pair slots recorded");
+    check(searches_matched == 4 + 15 + 1 && beats_matched == 96 + 64 + 128,
           $sformatf("%0d search records, %0d tap beats over the run", searches_matched, beats_matched));
-    final_checks('{80, 81, 82, 83, 84, 85, 162, 165, 173, 175, 176});
+    final_checks('{80, 81, 82, 83, 84, 85, 162, 165, 173, 175, 176, 177, 178, 179});
   endtask
 
 

@@ -9,6 +9,7 @@ package arabis_traffic_pkg;
   localparam int SIGNAL_SILENT        = 3;
   localparam int SIGNAL_SINGLE        = 4;
   localparam int SIGNAL_REVERSED_TAIL = 5;
+  localparam int SIGNAL_PAIR          = 6;
 
   localparam real TWO_PI = 2.0 * 3.141592653589793;
 
@@ -117,6 +118,23 @@ package arabis_traffic_pkg;
             i_part = (k == e.first) ? longint'(e.amplitude) : 0;
             i_value = 16'(pilot[k] ? -i_part : i_part);
             q_value = '0;
+            return;
+          end
+          // (256, 0) and then amplitude at phase, rounded, with no noise, so the slot's
+          // correlation is exactly that second value
+          SIGNAL_PAIR: begin
+            if (k == e.first) begin
+              i_part = 256;
+              q_part = 0;
+            end else if (k == e.first + 1) begin
+              i_part = longint'(e.amplitude * $cos(e.phase));
+              q_part = longint'(e.amplitude * $sin(e.phase));
+            end else begin
+              i_part = 0;
+              q_part = 0;
+            end
+            i_value = 16'(pilot[k] ? -i_part : i_part);
+            q_value = 16'(pilot[k] ? -q_part : q_part);
             return;
           end
           SIGNAL_FULL_SCALE: begin
