@@ -195,4 +195,5 @@ named by their ``+test=`` argument.
        when the testbench's reference takes the old magnitude on the same
        ramps. The model self-test's 16-subcarrier ramp now lands on its
        delay of 40 instead of 29. The block bench compares every search
-       record with the model.
+       record with the model, and its ``probe_mix`` run requires the true
+       delay from a clean probe that wins on hypothesis 11, in lane 1.

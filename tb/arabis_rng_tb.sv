@@ -1115,8 +1115,8 @@ module arabis_rng_tb;
           $sformatf("%0d search records, %0d tap beats", searches_matched, beats_matched));
 
     // A clean probe at delay -28 has coarse timing -27, so it wins on hypothesis 11 in lane 1.
-    // Each pair slot gives a correlation whose CORDIC magnitude sits one below a step of L,
-    // so an error of one in the magnitude shows in the metric.
+    // Each pair slot gives a correlation whose CORDIC magnitude lies exactly on a step of L,
+    // so a magnitude one too small lowers the metric.
     wait_store_idle();
     scene = new(32'd73);
     scene.channel(0, 512);

@@ -27,9 +27,9 @@ has not been reached on this design yet.
 |---|---|---|---|---|
 | Ingress throughput | 1.0 subcarrier per root cycle | 1.0 | signoff bench, workload run (2e93c1b) | met |
 | Detection record latency | at most 40 root cycles | 36 | signoff bench, workload run (2e93c1b) | met |
-| Block testbench | every run passes | 11 of 11 | signoff bench (2e93c1b) | met |
+| Block testbench | every run passes | 11 of 11 | signoff bench (bad19bd) | met |
 | Coverage | 90% lines and branches | 97.4% lines, 96.9% branches | signoff coverage (2e93c1b) | met |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30, 16 of 20 | signoff mutants (2e93c1b) | met |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30, 16 of 20 | signoff mutants (bad19bd) | met |
 | Cell count | nearest 50,000 with LANES 2 to 6 | 80,381 (LANES = 2) | trial-5 (f321976) | over the estimate, see R12 |
 | Starting utilization | 53% | 53.0% (core 252.72 x 126.36 um) | trial-5 (f321976) | met |
 | Setup, `clk_root`, SS | 0 ps | -359.5 ps after placement (TNS -106.3 ns) | trial-5 (f321976) | open |
