@@ -79,8 +79,9 @@ $(B)/stamps/cts: $(B)/5_scan.odb flow/cts.tcl flow/hold.tcl flow/$(DESIGN)/clock
 	$(stamp)
 $(B)/6_cts.odb: $(B)/stamps/cts
 	FLOW_CORNERS=slow $(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts_setup.log
-	FLOW_CORNERS=fast HOLD_IN=6_cts_setup HOLD_OUT=6_cts_fast $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/6_cts_fast.log
-	FLOW_CORNERS=slow HOLD_IN=6_cts_fast HOLD_OUT=6_cts $(call openroad_stage,flow/hold.tcl)
+	FLOW_CORNERS=slow REPAIR=hold HOLD_IN=6_cts_setup HOLD_OUT=6_cts_slow $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/6_cts_slow.log
+	FLOW_CORNERS=fast REPAIR=hold HOLD_IN=6_cts_slow HOLD_OUT=6_cts_fast $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/6_cts_fast.log
+	FLOW_CORNERS=slow REPAIR=setup HOLD_IN=6_cts_fast HOLD_OUT=6_cts $(call openroad_stage,flow/hold.tcl)
 
 $(B)/stamps/route: $(B)/6_cts.odb flow/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)

@@ -1,8 +1,7 @@
-# Hold repair on the built tree, at the corner that FLOW_CORNERS names
+# Hold or setup repair on the built tree, at the corner that FLOW_CORNERS names
 # The kit's hold buffers are barred from synthesis with the other fractional
 # sizes. Hold repair may use them, since one gives the delay of several plain
-# buffers in one site. The repair keeps setup at this corner; the slow pass
-# runs last, so its setup check is the binding one.
+# buffers in one site. Each pass keeps setup only at its own corner.
 source flow/lib.tcl
 set ::clock_tree_built 1
 set input $::env(HOLD_IN)
@@ -11,8 +10,15 @@ load_stage $input.odb
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold runs at the slow corner first, then at the fast corner, and a last
+# slow pass repairs setup without removing buffers, so that the hold buffers
+# stay.
 unset_dont_use [get_lib_cells $hold_buffers]
-repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
+if {$::env(REPAIR) eq "setup"} {
+  repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_buffer_removal
+} else {
+  repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
+}
 detailed_placement
 global_connect
 check_placement -verbose

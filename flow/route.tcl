@@ -13,7 +13,7 @@ global_route -congestion_report_file $build/reports/7_route_congestion.rpt
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes
+repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_buffer_removal
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -46,17 +46,18 @@ dfflibmap {*}$lib_args {*}$dont_use_args
 opt
 
 # Gate mapping for delay
-# Yosys's own ABC script honours the delay target, where the flow's speed
-# script ignores it. We ask for 650 ps, which leaves the root period's
-# uncertainty, flop overhead and some wire delay.
-set abc_target_ps 650
+# ABC's default script maps for area under a delay target that it meets by its
+# own wire-free estimate, and it turned the 38-bit accumulators into carry
+# chains 30 cells deep (-66.8 ps at synthesis, -112 ps placed). The classic
+# delay-optimal mapper with area recovery at that delay gave +175.1 ps at
+# synthesis for 22% more cells (runs/README.rst, trial-8).
 set constraint_file $build/objects/abc.constr
 set out [open $constraint_file w]
 puts $out "set_driving_cell $port_buffer"
 puts $out "set_load 3.9"
 close $out
-abc {*}$lib_args {*}$dont_use_args \
-  -constr $constraint_file -D $abc_target_ps
+abc {*}$lib_args {*}$dont_use_args -constr $constraint_file \
+  -script "+strash;dch;map;buffer;upsize;dnsize;stime,-p"
 
 setundef -zero
 splitnets

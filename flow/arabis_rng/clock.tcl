@@ -36,6 +36,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Divider flops
+# Their outputs drive the divided muxes directly, and every picosecond there
+# adds to the divided trees' offset from the root tree, so they are made strong.
+foreach name {u_clock_reset.half_divider_reg u_clock_reset.quarter_divider_reg} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { stage_error "no divider flop $name" }
+  regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt
+  $inst swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_$vt]
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets
@@ -45,6 +55,26 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
 foreach entry $held {
   lassign $entry pin net
   if {![[[$pin getInst] getMaster] isBlock]} { $pin connect $net }
+}
+
+# Generator padding
+# The generator flops sit on the early tap, about 270 ps ahead of the root
+# registers that also take run_next (phase counter, reset hold, qphase_out).
+# Their outputs get hold padding here, ahead of the gate where qphase_in
+# joins run_next, because hold repair would otherwise pad the joined net and
+# spend the qphase_in budget into the root registers.
+set generator_pads 3
+foreach name {u_clock_reset.running_reg u_clock_reset.arm_reset_reg} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { stage_error "no generator flop $name" }
+  set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  lassign [$output getAvgXY] found x y
+  set tag [string map {u_clock_reset. "" _reg ""} $name]
+  for {set pad 0} {$pad < $generator_pads} {incr pad} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [[$output getNet] getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name genpad_${tag}_$pad -net_name genpad_net_${tag}_$pad
+  }
 }
 
 # Nets of a tree one level above its leaves: they drive the buffers whose
