@@ -57,8 +57,7 @@ filler_placement [concat {*}[lmap cell $fill_cells {
 }]]
 global_connect
 check_supplies
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
-  -output_drc $build/reports/${name}_drc.rpt
+detailed_route -output_drc $build/reports/${name}_drc.rpt
 check_antennas -report_file $build/reports/${name}_antennas.rpt
 
 save_stage $name

@@ -26,11 +26,12 @@ foreach port {clk_root pclk scan_clk} {
 # Global placement
 # A first pass without pins, then the pins follow the cells within their
 # edge spans, and a second pass places the cells against the pins, weighting
-# the nets of critical paths.
+# the nets of critical paths. With the default step bound that pass diverged
+# (GPL-0307) on the delay-mapped netlist.
 set place_density 0.60
 global_placement -skip_io -density $place_density
 source flow/$design/pins.tcl
-global_placement -density $place_density -routability_driven -timing_driven
+global_placement -density $place_density -routability_driven -timing_driven -max_phi_coef 1.03
 global_connect
 
 check_macros

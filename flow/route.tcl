@@ -31,8 +31,7 @@ filler_placement [concat {*}[lmap cell $fill_cells {
 global_connect
 check_supplies
 
-detailed_route -output_drc $build/reports/7_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -verbose 1
+detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 1
 
 # The kit's technology LEF has no antenna rules, so this check is a record of
 # that rather than a repair.
