@@ -197,3 +197,32 @@ named by their ``+test=`` argument.
        delay of 40 instead of 29. The block bench compares every search
        record with the model, and its ``probe_mix`` run requires the true
        delay from a clean probe that wins on hypothesis 11, in lane 1.
+   * - R21
+     - With the detector at 17 root cycles, two back-to-back slots of 16
+       estimates would have the second slot's capture tags overwrite the
+       first slot's on the edge that writes its record.
+     - high
+     - The tags are copied into a held set at ``slot_done``, so each record
+       takes the tags of its own slot.
+     - Detector unit testbench, back-to-back 16-estimate slots
+   * - R22
+     - The default ABC script mapped the 38-bit accumulators and the search
+       power as carry chains 30 cells deep, so the synthesized netlist
+       already missed the root period by 66.8 ps with ideal wires.
+     - high
+     - Synthesis maps with the delay-optimal ``map`` (+175.1 ps at
+       synthesis), for 107,732 cells against 87,913. This moves the count
+       further from the estimate of R12.
+     - run trial-8 (runs/delay_mapping.rst)
+   * - R23
+     - A divided tree is the root tree plus the divider's clock-to-output and
+       a slower mux input, and the tree builder gives the quarter tree, which
+       spans the die, as many levels as the root tree. The divided trees
+       arrive 115 ps after the root tree at SS, against the plan's 20 ps,
+       and above their 420 ps limit.
+     - high
+     - Open. Hold buffers keep the crossings timed, but the crossing skew and
+       divided insertion targets are missed. Faster divided trees (fewer
+       levels, own clustering) or a root tree padded past its 350 ps limit
+       are the two ways left.
+     - own clock report on the final database

@@ -50,6 +50,8 @@ dict for {net_name net} $touched {
 puts "ECO: [dict size $touched] nets touched, $wires wires removed"
 
 global_route -end_incremental
+set routed [dict size $touched]
+
 # Rows hold all three threshold flavours, and a gap takes a filler of its
 # neighbours' implant, so every flavour of each fill cell is offered.
 filler_placement [concat {*}[lmap cell $fill_cells {
@@ -57,7 +59,10 @@ filler_placement [concat {*}[lmap cell $fill_cells {
 }]]
 global_connect
 check_supplies
-detailed_route -output_drc $build/reports/${name}_drc.rpt
+# A round with nothing to mend leaves the wiring as it is.
+if {$routed} {
+  detailed_route -output_drc $build/reports/${name}_drc.rpt
+}
 check_antennas -report_file $build/reports/${name}_antennas.rpt
 
 save_stage $name

@@ -30,7 +30,8 @@ clock-report: $(B)/10_final.odb
 slvt: $(B)/10_final.odb
 	DATABASE=$< $(OPENROAD) scripts/slvt_share.tcl
 
-utilization: $(B)/4_place.odb
+# Starting utilization, read at global placement, before any repair buffer
+utilization: $(B)/4_place_global.odb
 	DATABASE=$< $(OPENROAD) scripts/utilization.tcl
 
 scan-shift: $(B)/10_final.odb

@@ -77,3 +77,36 @@ ran on; the records beside this file give the cause and the fix.
      - not run
      - not run
      - first_placement.rst
+   * - trial-6
+     - 3608607
+     - tree built and repaired (both corners loaded), global route
+     - 82,757 (synthesis)
+     - 18,622 (57%) placed; 19,066 (59%) after the tree
+     - -59.4 placed; -90.4 after the tree; -99.5 at global route (``clk_root``)
+     - -0.82 placed
+     - -86.3 after hold repair (corners mixed)
+     - none at global route
+     - not run (fill stopped, DPL-0050)
+     - repair_at_placement.rst, tree_sessions.rst
+   * - trial-7
+     - ceb4680 (detector split, exact search power)
+     - tree built and repaired one corner a session
+     - 87,913 (synthesis)
+     - 19,497 (58%) placed
+     - -112.1 placed; -284.6 after the fast-corner hold pass (``clk_root``)
+     - -7.4 placed
+     - not measured after repair
+     - not measured
+     - not run
+     - tree_sessions.rst, delay_mapping.rst
+   * - trial-8
+     - 382e040 (delay-optimal mapping, timing-driven placement)
+     - placement
+     - 107,732 (synthesis)
+     - 20,521 (56%); core 270.54 x 135.27 um at 53.1% start
+     - +35.9 (every clock met)
+     - 0.0
+     - -8.5 (ideal clocks)
+     - not run
+     - not run
+     - delay_mapping.rst
