@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
 source flow/$design/eco.tcl
 detailed_placement
@@ -49,7 +50,10 @@ dict for {net_name net} $touched {
 }
 puts "ECO: [dict size $touched] nets touched, $wires wires removed"
 
-global_route -end_incremental
+# Some nets' guides do not restore exactly from the routed database
+# (GRT-0304), and the incremental router then reports congestion that the
+# detailed router resolves, so congestion does not stop the round.
+global_route -end_incremental -allow_congestion
 set routed [dict size $touched]
 
 # Rows hold all three threshold flavours, and a gap takes a filler of its

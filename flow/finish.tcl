@@ -30,6 +30,9 @@ set file [open $build/objects/klayout.lyt w]
 puts $file $lyt
 close $file
 set gds_files [lmap tag $vt_tags { expr {"$platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds"} }]
+# The SRAMs have an abstract and no layout in the kit, so they stay empty cells
+# in the GDS.
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$design -rd in_def=$build/$name.def \
   -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$build/$name.gds \
   -rd tech_file=$build/objects/klayout.lyt -rd layer_map= -rd allow_empty=fakeram.* \

@@ -2,10 +2,15 @@ include = "signoff/arabis_rng.limits.toml"
 design = "design.json"
 related_clocks = [["clk_root", "clk_half", "clk_quarter"]]
 
+# The final stage is the ECO round's; -D stage=8_finish judges the routed
+# database before the ECO.
+[vars]
+stage = "10_final"
+
 [files]
 synth = "build/arabis_rng/1_synth.v"
-odb = "build/arabis_rng/10_final.odb"
-gds = "build/arabis_rng/10_final.gds"
+odb = "build/arabis_rng/$stage.odb"
+gds = "build/arabis_rng/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -70,3 +75,40 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["tap_data[5]", "tap_data[37]", "tap_data[69]", "tap_data[101]"]
+reason = "Bit 1 of each 32-bit tap word is reserved and sent as 0 (specification, tap word format)."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "in_index[0]", "in_index[1]", "apb_penable"]
+reason = "Register addresses are word aligned and in_index is a multiple of four, so their two low bits carry nothing. The APB slave takes an access in any cycle with psel high that it has not answered yet, so it needs no penable (interface, APB access)."
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_reg", "u_apb.acknowledge_reg"]
+reason = "APB request and acknowledge of the four-phase handshake between pclk and clk_quarter, each through two flops."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "quarter_reset_reg"]
+reason = "rst_n asserts at once and releases through the reset synchronizers of each domain; the clk_quarter reset reaches the APB side only through its own catch synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["apb_reset_reg", "u_clock_reset.u_apb_sync.stage[*]_reg"]
+reason = "presetn asserts at once and releases through the pclk reset synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write_reg", "u_apb.request_wdata[*]_reg", "u_apb.request_address[*]_reg"]
+reason = "The pclk side holds the request's address, data and direction from the request until the acknowledge, and clk_quarter takes them only on its synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_error_reg", "u_apb.answer_rdata[*]_reg"]
+reason = "The clk_quarter side holds the answer until the request falls, and pclk takes it only on its synchronized acknowledge."
