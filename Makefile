@@ -123,11 +123,13 @@ clean:
 include mk/checks.mk
 
 # Hand-off views, one OpenROAD session each
+# VIEW_STAGE=8_finish writes them from the routed database before the ECO.
 VIEWS := abstract func shift slow fast
+VIEW_STAGE ?= 10_final
 views: $(foreach view,$(VIEWS),$(B)/views/$(view).done)
-$(B)/stamps/views_%: $(B)/10_final.odb flow/views.tcl $(COMMON) $(SDC) FORCE
+$(B)/stamps/views_%: $(B)/$(VIEW_STAGE).odb flow/views.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(B)/views/%.done: $(B)/stamps/views_%
 	@mkdir -p $(@D)
-	VIEW=$* openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl 2>&1 | tee $(B)/logs/views_$*.log
+	VIEW=$* VIEW_STAGE=$(VIEW_STAGE) openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl 2>&1 | tee $(B)/logs/views_$*.log
 	@touch $@

@@ -218,11 +218,24 @@ named by their ``+test=`` argument.
      - A divided tree is the root tree plus the divider's clock-to-output and
        a slower mux input, and the tree builder gives the quarter tree, which
        spans the die, as many levels as the root tree. The divided trees
-       arrive 115 ps after the root tree at SS, against the plan's 20 ps,
-       and above their 420 ps limit.
+       arrive 115 ps after the root tree at SS in the mean, against the
+       plan's 20 ps, and up to 496.5 ps (half) and 462.5 ps (quarter) on the
+       routed database, above their 420 ps limit. Crossing skew at SS is
+       128.2 to 140.2 ps against 80 ps.
      - high
      - Open. Hold buffers keep the crossings timed, but the crossing skew and
        divided insertion targets are missed. Faster divided trees (fewer
        levels, own clustering) or a root tree padded past its 350 ps limit
        are the two ways left.
      - own clock report on the final database
+   * - R24
+     - The clock generator samples ``qphase_in`` on its own early tap of the
+       ``clk_root`` port, about 270 ps ahead of the root registers, while
+       the port budget and the sign-off port-skew check count from the mean
+       root arrival. The check reads 266 ps of port skew at SS against
+       44 ps.
+     - medium
+     - Open. Sampling ``qphase_in`` on the root tree first and starting the
+       generator one root cycle later would meet the check, and needs the
+       release timing of the specification recounted.
+     - sign-off clocks check (port_skew), run trial-8

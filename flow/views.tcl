@@ -6,6 +6,7 @@
 source flow/$::env(DESIGN)/setup.tcl
 set build $::env(BUILD_DIR)
 set view $::env(VIEW)
+set stage $::env(VIEW_STAGE)
 set out_dir $build/views
 file mkdir $out_dir
 set_thread_count $threads
@@ -18,14 +19,14 @@ switch $view {
   default { puts "FLOW ERROR: unknown view $view"; exit 1 }
 }
 foreach lib $libs { read_liberty $lib }
-read_db $build/10_final.odb
+read_db $build/$stage.odb
 set ::clock_tree_built 1
 
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
   write_verilog $out_dir/$design.v
-  file copy -force $build/10_final.gds $out_dir/$design.gds
-  file copy -force $build/10_final.spef $out_dir/$design.spef
+  file copy -force $build/$stage.gds $out_dir/$design.gds
+  file copy -force $build/$stage.spef $out_dir/$design.spef
   exit
 }
 
@@ -47,5 +48,5 @@ foreach line [split $text \n] {
 close $file
 read_sdc $build/objects/views_func.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/10_final.spef
+read_spef $build/$stage.spef
 write_timing_model -library_name ${design}_$view -cell_name $design $out_dir/${design}_$view.lib

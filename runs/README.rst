@@ -100,7 +100,7 @@ ran on; the records beside this file give the cause and the fix.
      - not run
      - tree_sessions.rst, delay_mapping.rst
    * - trial-8
-     - 382e040 (delay-optimal mapping, timing-driven placement)
+     - 382e040 (delay-optimal mapping, timing-driven placement); finished at 254401d
      - placement
      - 107,732 (synthesis)
      - 20,521 (56%); core 270.54 x 135.27 um at 53.1% start
@@ -110,3 +110,14 @@ ran on; the records beside this file give the cause and the fix.
      - not run
      - not run
      - delay_mapping.rst
+   * - trial-8
+     - same
+     - tree, global and detailed route, extraction, GDS (8_finish)
+     - 110,086 logic cells, 155,014 fill, tap and decap
+     - 20,893 (57%)
+     - +10.5 at global route; sign-off setup met at SS, TT and FF in both modes
+     - 0.0
+     - sign-off: func -1.9 (FF, 1 endpoint), shift -84.8 (SS, 45 endpoints)
+     - none
+     - 0 after detailed routing
+     - first_route.rst
