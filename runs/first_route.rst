@@ -71,3 +71,51 @@ ECO round stopped in the incremental global router (GRT-0116) after some
 nets' guides failed to restore from the database (GRT-0304). The round now
 lets the incremental router finish with congestion and leaves it to the
 detailed router.
+
+The second attempt of the fast-corner ECO round was killed by the kernel for
+memory (exit 137) while its detailed router (30 GB) shared the machine with a
+sign-off run, so no ECO database exists yet. The routed database was
+extracted and streamed as it stood (8_finish) and judged there.
+
+Sign-off
+========
+
+``signoff run signoff/arabis_rng.toml -D stage=8_finish`` (about 80 minutes
+at two jobs) gave:
+
+::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  slack        38 of 45 items passed
+            fail hold/func/FF: -0.00194 ns ... 1 of 24632 endpoints miss
+            fail hold/shift/SS: -0.084767 ns, u_apb.request_reg/QN to u_apb.u_request_sync.first_reg/D; 45 of 24649 endpoints miss
+    OPEN  electrical   1 of 13 items passed
+            fail slew/func/SS: 61 pins over; worst scan_out_buffer_8/A 0.9684 ns (at most 0.32)
+    OPEN  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk_root: 0.26595 ns (at most 0.044444), u_clock_reset.running_reg/CLK
+    OPEN  rtl          4 of 6 items passed
+            fail registers: 1707 of 11007 registers' next states differ from the RTL
+
+Every other check passed apart from its stale pending row, with power at
+53.3 mW, IR drop at 2.57% and setup at +28.5 ps in ``func`` at SS. The
+slew misses are the wires from each chain's last flop to its ``scan_out``
+buffer, which the scan stage places at the pin, and the shift hold misses
+are on paths that the flow never times, since it repairs in ``func`` only.
+Both are for the ECO round, with the shift constraints loaded for hold.
+
+.. list-table:: Own checks on 8_finish
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock report
+     - 34 passed, 8 failed (divided insertion and crossing skew at SS,
+       gated lane registers unclocked in shift in OpenSTA)
+   * - SLVT share
+     - 17.3% of logic cells, passed
+   * - scan shift
+     - 16 of 16 chains passed
+   * - utilization
+     - 55.4% at global placement, failed (53% +/- 2)
