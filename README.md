@@ -80,9 +80,14 @@ Every miss stands in `signoff/pending` with its figure:
 
 - Hold in `shift` (worst -84.8 ps) and one `func` hold endpoint at FF
   (-1.9 ps), slew on the scan_out tails and two capacitance pins. The ECO
-  stage that repairs these (`make eco final`) was run once and killed for
+  stage that repairs these (`make eco final`) stopped first in the
+  incremental global router, which it now tolerates, and was then killed for
   memory while a sign-off run shared the machine, so the figures are those of
-  the routed database before the ECO (`-D stage=8_finish`).
+  the routed database before the ECO (`-D stage=8_finish`), and the hand-off
+  views were written from it (`make views VIEW_STAGE=8_finish`). `make
+  signoff` has not yet run end to end from a clean checkout. The stages ran
+  one by one on this machine, and CI (6 passed, 0 failed on a clean clone of
+  b1702ff) covers the flow through placement.
 - The divided clock trees arrive about 115 ps after the root tree at SS, so
   divided insertion (up to 496.5 ps) and crossing skew (up to 140.2 ps) miss
   their targets (R23), and the plan's 20 ps offset is not met.
