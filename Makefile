@@ -81,7 +81,9 @@ $(B)/6_cts.odb: $(B)/stamps/cts
 	FLOW_CORNERS=slow $(OPENROAD) flow/cts.tcl 2>&1 | tee $(B)/logs/6_cts_setup.log
 	FLOW_CORNERS=slow REPAIR=hold HOLD_IN=6_cts_setup HOLD_OUT=6_cts_slow $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/6_cts_slow.log
 	FLOW_CORNERS=fast REPAIR=hold HOLD_IN=6_cts_slow HOLD_OUT=6_cts_fast $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/6_cts_fast.log
-	FLOW_CORNERS=slow REPAIR=setup HOLD_IN=6_cts_fast HOLD_OUT=6_cts $(call openroad_stage,flow/hold.tcl)
+	FLOW_CORNERS=slow REPAIR=hold HOLD_SDC=constraints/shift.sdc HOLD_IN=6_cts_fast HOLD_OUT=6_cts_shift_slow $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/6_cts_shift_slow.log
+	FLOW_CORNERS=fast REPAIR=hold HOLD_SDC=constraints/shift.sdc HOLD_IN=6_cts_shift_slow HOLD_OUT=6_cts_shift_fast $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/6_cts_shift_fast.log
+	FLOW_CORNERS=slow REPAIR=setup HOLD_IN=6_cts_shift_fast HOLD_OUT=6_cts $(call openroad_stage,flow/hold.tcl)
 
 $(B)/stamps/route: $(B)/6_cts.odb flow/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)

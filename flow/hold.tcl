@@ -6,13 +6,14 @@ source flow/lib.tcl
 set ::clock_tree_built 1
 set input $::env(HOLD_IN)
 set name $::env(HOLD_OUT)
-load_stage $input.odb
+set sdc [expr {[info exists ::env(HOLD_SDC)] ? $::env(HOLD_SDC) : $sdc_func}]
+load_stage $input.odb $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Hold runs at the slow corner first, then at the fast corner, and a last
-# slow pass repairs setup without removing buffers, so that the hold buffers
-# stay.
+# Hold runs at the slow corner first, then at the fast corner, in func and
+# then in shift, and a last slow pass repairs setup without removing
+# buffers, so that the hold buffers stay.
 unset_dont_use [get_lib_cells $hold_buffers]
 if {$::env(REPAIR) eq "setup"} {
   repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_buffer_removal

@@ -51,11 +51,11 @@ proc set_wire_estimates {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
-proc load_stage {odb} {
+proc load_stage {odb {sdc ""}} {
   global build dont_use sdc_func
   read_views
   read_db $build/$odb
-  read_constraints $sdc_func
+  read_constraints [expr {$sdc eq "" ? $sdc_func : $sdc}]
   set_wire_estimates
   set_dont_use $dont_use
 }

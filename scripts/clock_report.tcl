@@ -93,6 +93,16 @@ set ::clock_tree_built 1
 read_sdc [dict get $modes $mode]
 set_propagated_clock [all_clocks]
 
+# Clock gates in shift
+# With scan_en held at 1 on the test enable, OpenSTA passes no edge through
+# the ICG and the lane registers read as unclocked. The gate's clock arc does
+# not depend on its enables, so the gates' SE pins are taken as 0 here.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+if {$mode eq "shift" && [llength $gate_enables]} {
+  set_case_analysis 0 $gate_enables
+  item INFO "case analysis of [llength $gate_enables] clock gate enables set to 0"
+}
+
 # Tree figures are nominal. The SDC's OCV derates are taken off, so that the limits are not
 # scaled by 5% and launch and capture are measured alike.
 unset_timing_derate
@@ -115,6 +125,7 @@ if {$routed} {
   item INFO "parasitics extracted from routing ([file tail $database])"
 } else {
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   item INFO "parasitics estimated from placement ([file tail $database])"
 }

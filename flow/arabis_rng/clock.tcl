@@ -8,6 +8,45 @@ set root_buffer BUFx12f_ASAP7_75t_L
 set pad_buffer BUFx4_ASAP7_75t_L
 set driver_buffer BUFx16f_ASAP7_75t_L
 
+# Divider flops
+# The kit's strongest flop with a true output drives each divided mux, in
+# SLVT, and the synthesized output inverter is turned round to give the
+# complement to the next-state logic. The divider path from the generator
+# tap to the mux was 185 ps at SS in trial-8, and every picosecond of it
+# adds to the divided trees' offset from the root tree.
+foreach name {u_clock_reset.half_divider_reg u_clock_reset.quarter_divider_reg} {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} { stage_error "no divider flop $name" }
+  set clock_net [[$flop findITerm CLK] getNet]
+  set data_net [[$flop findITerm D] getNet]
+  set complement [[$flop findITerm QN] getNet]
+  set inverter ""
+  foreach iterm [$complement getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [string match INV* $master]} { set inverter [$iterm getInst] }
+  }
+  if {$inverter eq ""} { stage_error "no output inverter on $name" }
+  set true_net [[$inverter findITerm Y] getNet]
+  lassign [$flop getLocation] x y
+  odb::dbInst_destroy $flop
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQx4_ASAP7_75t_SL] $name]
+  [$flop findITerm CLK] connect $clock_net
+  [$flop findITerm D] connect $data_net
+  [$flop findITerm Q] connect $true_net
+  [$inverter findITerm A] disconnect
+  [$inverter findITerm Y] disconnect
+  [$inverter findITerm A] connect $true_net
+  [$inverter findITerm Y] connect $complement
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+}
+
+# Divided muxes in SLVT
+foreach mux {u_mux_half u_mux_quarter} {
+  set cell [$block findInst u_clock_reset.$mux.u_cell]
+  $cell swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+}
+
 # Sinks kept off the tree builder
 # The builder would give the SRAMs a macro tree of their own, clocked well
 # ahead of the flops that exchange data with them, and it would delay the
@@ -34,16 +73,6 @@ foreach inst [$block getInsts] {
   if {[regexp {^ICGx1_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
     $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$vt]
   }
-}
-
-# Divider flops
-# Their outputs drive the divided muxes directly, and every picosecond there
-# adds to the divided trees' offset from the root tree, so they are made strong.
-foreach name {u_clock_reset.half_divider_reg u_clock_reset.quarter_divider_reg} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { stage_error "no divider flop $name" }
-  regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt
-  $inst swapMaster [[ord::get_db] findMaster DFFHQNx3_ASAP7_75t_$vt]
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
@@ -154,6 +183,37 @@ foreach mux {u_mux_root u_mux_half u_mux_quarter u_mux_apb} {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clkdrive_$mux -net_name clknet_drive_$mux
 }
+
+# Divided trees in SLVT
+# The divided trees start about a divider delay behind the root tree, so
+# their buffers, drivers included, take the faster flavour of the same size.
+proc tree_buffers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+      lappend found $inst
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend pending $output }
+    }
+  }
+  return $found
+}
+set swapped 0
+foreach mux {u_mux_half u_mux_quarter} {
+  set output [[$block findInst u_clock_reset.$mux.u_cell] findITerm Y]
+  foreach inst [tree_buffers [$output getNet]] {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL faster]} continue
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    incr swapped
+  }
+}
+puts "Clock: $swapped divided tree buffers in SLVT"
 global_connect
 detailed_placement
 
@@ -164,8 +224,10 @@ detailed_placement
 # buffers at their mux outputs until their mean arrival at the slow corner
 # meets the latest one. The root padding sits below the generator tap, so it
 # does not delay the dividers. The root tree stops at 345 ps, the top of its
-# planned range, even when a divided tree is later.
-set balanced {clk_root u_clock_reset.u_mux_root.u_cell clk_half u_clock_reset.u_mux_half.u_cell clk_quarter u_clock_reset.u_mux_quarter.u_cell}
+# planned range, even when a divided tree is later. The APB tree is padded
+# too, because in shift every tree runs on scan_clk and the APB registers
+# exchange data with the quarter domain.
+set balanced {clk_root u_clock_reset.u_mux_root.u_cell clk_half u_clock_reset.u_mux_half.u_cell clk_quarter u_clock_reset.u_mux_quarter.u_cell pclk u_clock_reset.u_mux_apb.u_cell}
 set pad_step 22.0
 set root_arrival_max 345.0
 set ::clock_tree_built 1

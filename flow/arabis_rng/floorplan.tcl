@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 
 # Outline
-# The core is sized from the synthesized netlist for the starting utilization,
+# The core is sized from the netlist with its scan flops for the starting utilization,
 # cells and macros together, at 2:1 with the long side west to east. Its
 # height is a whole number of rows, so its width is a whole number of sites.
 set cell_area 0.0
