@@ -99,7 +99,8 @@ $(B)/stamps/eco: $(B)/7_route.odb flow/eco.tcl flow/$(DESIGN)/eco.tcl $(COMMON) 
 	$(stamp)
 $(B)/9_eco.odb: $(B)/stamps/eco
 	FLOW_CORNERS=fast ECO_IN=7_route ECO_OUT=9_eco_fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/9_eco_fast.log
-	FLOW_CORNERS=slow ECO_IN=9_eco_fast ECO_OUT=9_eco $(call openroad_stage,flow/eco.tcl)
+	FLOW_CORNERS=slow ECO_SDC=constraints/shift.sdc ECO_IN=9_eco_fast ECO_OUT=9_eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/9_eco_shift.log
+	FLOW_CORNERS=slow ECO_IN=9_eco_shift ECO_OUT=9_eco $(call openroad_stage,flow/eco.tcl)
 
 $(B)/stamps/final: $(B)/9_eco.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)

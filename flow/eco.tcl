@@ -1,11 +1,13 @@
 # ECO round on the routed database, at the corner that FLOW_CORNERS names
-# The round runs once at the fast corner for hold and once at the slow corner
-# for setup and hold, each on parasitics extracted from its own input.
+# The rounds repair func hold at the fast corner, shift hold at the slow
+# corner, and slew, capacitance, setup and hold in func at the slow corner,
+# each on parasitics extracted from its own input.
 source flow/lib.tcl
 set ::clock_tree_built 1
 set input $::env(ECO_IN)
 set name $::env(ECO_OUT)
-load_stage $input.odb
+set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : $sdc_func}]
+load_stage $input.odb $sdc
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -4,7 +4,13 @@ load_stage 2_floorplan.odb
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
+# global_connect passes over untouchable cells, so the scan clock delay is
+# released while its supplies are joined.
+set untouchable [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $untouchable { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $untouchable { $inst setDoNotTouch 1 }
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid

@@ -142,6 +142,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name "scan_in_buffer_$chain"
 }
 
+# Chain wires
+# A chain's last flop can lie far from its scan_out pin (0.97 ns of slew in
+# trial-8), so the stitched nets get electrical repair.
+estimate_parasitics -placement
+repair_design
+
 global_connect
 detailed_placement
 check_placement -verbose

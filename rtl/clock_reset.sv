@@ -41,6 +41,15 @@ module clock_reset (
 
   assign run_next = !arm_reset && (running || qphase_in);
 
+  // Root-domain start
+  // Only the generator flops on the early tap sample qphase_in. The root
+  // registers follow the registered start one edge later, so that every
+  // register that takes qphase_in sits on one tap and the port's skew stays
+  // within its budget.
+  logic started;
+
+  assign started = running && !arm_reset;
+
   always_ff @(posedge clk_root) begin
     if (arm_reset) begin
       running <= 1'b0;
@@ -103,24 +112,27 @@ module clock_reset (
   );
 
   // Phase counter
-  // It rests at 3 so that the start edge takes it to 0. These paths start on
-  // the generator's early clock tap and need hold padding.
+  // It rests at 0 and holds through the start edge, which it sees only
+  // through the registered start, so it reads 0 in the first root cycle
+  // after that edge. These paths start on the generator's early clock tap
+  // and need hold padding.
   always_ff @(posedge root_clk) begin
-    if (!run_next) begin
-      phase <= 2'd3;
+    if (!started) begin
+      phase <= 2'd0;
     end else begin
       phase <= phase + 2'd1;
     end
   end
 
   always_ff @(posedge root_clk) begin
-    qphase_out <= run_next && phase == 2'd2;
+    qphase_out <= started && phase == 2'd2;
   end
 
   // Root reset
   // The synchronizer gives the immediate assertion with rst_n, and the
   // counter holds the reset until the fourth quarter edge after the start,
-  // which is 12 root cycles.
+  // which is 12 root cycles. The registered start misses the quarter edge at
+  // the start itself, so three more are counted.
   logic       root_async_reset;
   logic       root_hold;
   logic [1:0] quarter_edges;
@@ -134,12 +146,12 @@ module clock_reset (
   );
 
   always_ff @(posedge root_clk) begin
-    if (!run_next) begin
+    if (!started) begin
       root_hold     <= 1'b1;
       quarter_edges <= 2'd0;
     end else if (root_hold && phase == 2'd3) begin
       quarter_edges <= quarter_edges + 2'd1;
-      if (quarter_edges == 2'd3) begin
+      if (quarter_edges == 2'd2) begin
         root_hold <= 1'b0;
       end
     end

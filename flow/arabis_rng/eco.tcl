@@ -1,7 +1,10 @@
 # arabis_rng ECO edits
-# Hold is repaired at either corner, and setup only in the slow round, with no
-# margin, since the parasitics are extracted.
-if {"slow" in $::env(FLOW_CORNERS)} {
+# Setup is repaired only in the slow func round, with no margin, since the
+# parasitics are extracted. Electrical repair comes first there, because its
+# buffers change the paths that setup repair sees.
+set shift [expr {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) eq $sdc_shift}]
+if {!$shift && "slow" in $::env(FLOW_CORNERS)} {
+  repair_design
   repair_timing -setup -setup_margin 0 -max_passes $repair_passes -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes

@@ -123,7 +123,7 @@ module clock_reset_tb;
       if (!reset_seen) begin
         if (!started) begin
           check(!half_clk && !quarter_clk, "divider running before start");
-          check(phase == 2'd3, "phase not resting at 3");
+          check(phase == 2'd0, "phase not resting at 0");
           check(!qphase_out, "qphase_out high while stopped");
           check(root_reset && half_reset && quarter_reset, "DSP reset released before start");
         end else begin
