@@ -85,9 +85,14 @@ $(B)/6_cts.odb: $(B)/stamps/cts
 	FLOW_CORNERS=fast REPAIR=hold HOLD_SDC=constraints/shift.sdc HOLD_IN=6_cts_shift_slow HOLD_OUT=6_cts_shift_fast $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/6_cts_shift_fast.log
 	FLOW_CORNERS=slow REPAIR=setup HOLD_IN=6_cts_shift_fast HOLD_OUT=6_cts $(call openroad_stage,flow/hold.tcl)
 
-$(B)/stamps/route: $(B)/6_cts.odb flow/route.tcl $(COMMON) $(SDC) FORCE
+# Repair on global routes at each corner and mode, then detailed routing
+$(B)/stamps/route: $(B)/6_cts.odb flow/hold.tcl flow/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(B)/7_route.odb: $(B)/stamps/route
+	FLOW_CORNERS=slow GLOBAL_ROUTE=1 REPAIR="design setup hold" HOLD_IN=6_cts HOLD_OUT=7_groute_slow $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/7_groute_slow.log
+	FLOW_CORNERS=fast GLOBAL_ROUTE=1 REPAIR=hold HOLD_IN=7_groute_slow HOLD_OUT=7_groute_fast $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/7_groute_fast.log
+	FLOW_CORNERS=slow GLOBAL_ROUTE=1 REPAIR=hold HOLD_SDC=constraints/shift.sdc HOLD_IN=7_groute_fast HOLD_OUT=7_groute_shift_slow $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/7_groute_shift_slow.log
+	FLOW_CORNERS=fast GLOBAL_ROUTE=1 REPAIR=hold HOLD_SDC=constraints/shift.sdc HOLD_IN=7_groute_shift_slow HOLD_OUT=7_groute $(OPENROAD) flow/hold.tcl 2>&1 | tee $(B)/logs/7_groute.log
 	FLOW_CORNERS=slow $(call openroad_stage,flow/route.tcl)
 
 $(B)/stamps/finish: $(B)/7_route.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
@@ -100,7 +105,7 @@ $(B)/stamps/eco: $(B)/7_route.odb flow/eco.tcl flow/$(DESIGN)/eco.tcl $(COMMON) 
 $(B)/9_eco.odb: $(B)/stamps/eco
 	FLOW_CORNERS=fast ECO_IN=7_route ECO_OUT=9_eco_fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/9_eco_fast.log
 	FLOW_CORNERS=slow ECO_SDC=constraints/shift.sdc ECO_IN=9_eco_fast ECO_OUT=9_eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/9_eco_shift.log
-	FLOW_CORNERS=slow ECO_IN=9_eco_shift ECO_OUT=9_eco $(call openroad_stage,flow/eco.tcl)
+	FLOW_CORNERS=slow ECO_ROUTE=1 ECO_IN=9_eco_shift ECO_OUT=9_eco $(call openroad_stage,flow/eco.tcl)
 
 $(B)/stamps/final: $(B)/9_eco.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)

@@ -235,7 +235,11 @@ named by their ``+test=`` argument.
        root arrival. The check reads 266 ps of port skew at SS against
        44 ps.
      - medium
-     - Open. Sampling ``qphase_in`` on the root tree first and starting the
-       generator one root cycle later would meet the check, and needs the
-       release timing of the specification recounted.
-     - sign-off clocks check (port_skew), run trial-8
+     - Fixed after RTL freeze, with this finding as the reason. Only the
+       generator flops sample ``qphase_in``. The phase counter,
+       ``qphase_out`` and the root reset hold follow the registered start
+       (``running`` and not ``arm_reset``), the counter rests at 0, and the
+       hold counts three quarter edges after the start edge, so every cycle
+       of the specification's start sequence is kept.
+     - sign-off clocks check (port_skew); clock_reset unit test,
+       divider-edge simulation and the block testbench on the changed RTL

@@ -1,7 +1,9 @@
-# ECO round on the routed database, at the corner that FLOW_CORNERS names
-# The rounds repair func hold at the fast corner, shift hold at the slow
+# ECO round on the routed database, at the corner and in the mode that
+# FLOW_CORNERS and ECO_SDC name
+# The rounds check func hold at the fast corner, shift hold at the slow
 # corner, and slew, capacitance, setup and hold in func at the slow corner,
-# each on parasitics extracted from its own input.
+# each on parasitics extracted from its own input. A round with nothing to
+# mend passes its database on unchanged.
 source flow/lib.tcl
 set ::clock_tree_built 1
 set input $::env(ECO_IN)
@@ -14,49 +16,67 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 unset_dont_use [get_lib_cells $hold_buffers]
 report_stage ${name}_before
 
-# Cells before the edits
+# Misses on extracted parasitics
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+set slow [expr {"slow" in $::env(FLOW_CORNERS)}]
+set shift [expr {$sdc eq $sdc_shift}]
+set last [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
+set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
+set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set needed [expr {$hold_slack < 0 || ($slow && !$shift && ($setup_slack < 0 || $electrical > 0))}]
+puts [format "ECO: hold %.1f ps, setup %.1f ps, %d slew and capacitance misses" $hold_slack $setup_slack $electrical]
+
+# Edits
+# Each round leaves the nets that it changed unrouted, and the last round
+# routes the block again if any round changed it.
+set edited [expr {[odb::dbBoolProperty_find $block eco_edited] ne "NULL"}]
+if {$needed} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  source flow/$design/eco.tcl
+  detailed_placement
+  global_connect
+  set touched 0
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      incr touched
+    }
+  }
+  puts "ECO: $touched pins of new, resized or moved cells"
+  if {$touched && !$edited} {
+    odb::dbBoolProperty_create $block eco_edited 1
+    set edited 1
+  }
+}
+if {!$last || !$edited} {
+  if {!$edited} { puts "ECO: nothing to mend" }
+  save_stage $name
+  exit
 }
 
+# Rerouting
+# The detailed router rebuilds every net of the block, and wires left in
+# place only stand in its way (a million violations a third of the way
+# through an ECO pass on trial-8), so every signal wire is removed and the
+# whole block is routed again on new global routes.
 remove_fillers
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -start_incremental
-source flow/$design/eco.tcl
-detailed_placement
-global_connect
-
-# Nets of new, resized and moved cells
-# Their old wires no longer reach the right pins, so they are removed and the
-# incremental routers connect them again.
-set touched {}
-foreach inst [$block getInsts] {
-  set inst_name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-set wires 0
-dict for {net_name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires
-  }
-}
-puts "ECO: [dict size $touched] nets touched, $wires wires removed"
-
-# Some nets' guides do not restore exactly from the routed database
-# (GRT-0304), and the incremental router then reports congestion that the
-# detailed router resolves, so congestion does not stop the round.
-global_route -end_incremental -allow_congestion
-set routed [dict size $touched]
+global_route -allow_congestion
 
 # Rows hold all three threshold flavours, and a gap takes a filler of its
 # neighbours' implant, so every flavour of each fill cell is offered.
@@ -65,10 +85,8 @@ filler_placement [concat {*}[lmap cell $fill_cells {
 }]]
 global_connect
 check_supplies
-# A round with nothing to mend leaves the wiring as it is.
-if {$routed} {
-  detailed_route -output_drc $build/reports/${name}_drc.rpt
-}
+detailed_route -output_drc $build/reports/${name}_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/${name}_antennas.rpt
+odb::dbProperty_destroy [odb::dbBoolProperty_find $block eco_edited]
 
 save_stage $name

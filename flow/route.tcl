@@ -1,9 +1,9 @@
 # Global and detailed routing
-# This stage runs at the slow corner alone. Hold was repaired on the tree at
-# each corner, and the ECO round checks it again on extracted parasitics.
+# This stage runs at the slow corner alone. Slew, capacitance and hold at
+# each corner and mode were repaired on global routes just before it.
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage 6_cts.odb
+load_stage 7_groute.odb
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

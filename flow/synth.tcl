@@ -57,7 +57,7 @@ puts $out "set_driving_cell $port_buffer"
 puts $out "set_load 3.9"
 close $out
 abc {*}$lib_args {*}$dont_use_args -constr $constraint_file \
-  -script "+strash;dch;map;buffer;upsize;dnsize;stime,-p"
+  -script "+strash;dch;map;sweep;buffer;upsize;dnsize;stime,-p"
 
 setundef -zero
 splitnets

@@ -2,9 +2,8 @@
 # Setup is repaired only in the slow func round, with no margin, since the
 # parasitics are extracted. Electrical repair comes first there, because its
 # buffers change the paths that setup repair sees.
-set shift [expr {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) eq $sdc_shift}]
-if {!$shift && "slow" in $::env(FLOW_CORNERS)} {
+if {$slow && !$shift} {
   repair_design
   repair_timing -setup -setup_margin 0 -max_passes $repair_passes -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes
+repair_timing -hold -hold_margin 0 -max_passes $repair_passes
