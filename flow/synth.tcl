@@ -50,14 +50,16 @@ opt
 # own wire-free estimate, and it turned the 38-bit accumulators into carry
 # chains 30 cells deep (-66.8 ps at synthesis, -112 ps placed). The classic
 # delay-optimal mapper with area recovery at that delay gave +175.1 ps at
-# synthesis for 22% more cells (runs/README.rst, trial-8).
+# synthesis for 22% more cells (runs/README.rst, trial-8). The mapper can
+# leave a dangling gate, on which buffering stops ("node has no fanout"), so
+# the mapped network is cleaned first.
 set constraint_file $build/objects/abc.constr
 set out [open $constraint_file w]
 puts $out "set_driving_cell $port_buffer"
 puts $out "set_load 3.9"
 close $out
 abc {*}$lib_args {*}$dont_use_args -constr $constraint_file \
-  -script "+strash;dch;map;sweep;buffer;upsize;dnsize;stime,-p"
+  -script "+strash;dch;map;cleanup;buffer;upsize;dnsize;stime,-p"
 
 setundef -zero
 splitnets

@@ -174,6 +174,32 @@ foreach entry $held {
   incr macro_buffers
 }
 
+# Far sinks
+# A tree buffer's cluster can take in a lone register far from the rest, and
+# that register then sees a slow clock edge (86 ps at TT on the APB reset
+# synchronizer, 115 um from its leaf buffer in trial-8, against 60 ps).
+# Registers over 80 um from their tree buffer get a buffer beside them.
+set far_limit [ord::microns_to_dbu 80]
+set far_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $pad_buffer -net [$net getName] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_far_$far_buffers -net_name clknet_far_$far_buffers
+    incr far_buffers
+  }
+}
+puts "Clock: $far_buffers far registers get a buffer of their own"
+
 # Tree drivers
 # The mux cells are weak, so a strong buffer beside each one drives its tree.
 foreach mux {u_mux_root u_mux_half u_mux_quarter u_mux_apb} {
@@ -243,7 +269,7 @@ for {set round 0} {$round < 3} {incr round} {
   foreach {clock mux} $balanced {
     dict set means $clock [lindex [clock_arrivals $clock slow $generator] 0]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set latest [tcl::mathfunc::max {*}[lmap clock {clk_root clk_half clk_quarter} { dict get $means $clock }]]
   puts "Clock balance, round $round: [dict map {clock mean} $means { format %.1f $mean }]"
 
   # Each tree's step is measured on its own buffers of the round before.
