@@ -223,10 +223,13 @@ named by their ``+test=`` argument.
        routed database, above their 420 ps limit. Crossing skew at SS is
        128.2 to 140.2 ps against 80 ps.
      - high
-     - Open. Hold buffers keep the crossings timed, but the crossing skew and
-       divided insertion targets are missed. Faster divided trees (fewer
-       levels, own clustering) or a root tree padded past its 350 ps limit
-       are the two ways left.
+     - Fixed in part (run trial-9). The dividers are SLVT flops with a
+       true output, the divided muxes and trees are SLVT, and the APB tree is
+       balanced too. The tree means now lie within 16 ps of each other at SS
+       and crossing skew is 22 to 60 ps in both modes. The root tree's
+       branches still spread by about 54 ps, so its latest register is over
+       350 ps, and the half tree's SRAM clock pins, fed over long wires, are
+       late by up to 96 ps. Both stay open.
      - own clock report on the final database
    * - R24
      - The clock generator samples ``qphase_in`` on its own early tap of the

@@ -9,10 +9,30 @@ set ::clock_tree_built 1
 set input $::env(ECO_IN)
 set name $::env(ECO_OUT)
 set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : $sdc_func}]
-load_stage $input.odb $sdc
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 typical
+read_views
+read_db $build/$input.odb
+set_wire_estimates
+set_dont_use $dont_use
+
+# Parasitics
+# They are extracted as the sign-off run extracts them. The technology LEF
+# gives the cuts no resistance, so each takes the kit's via resistance, and
+# the SPEF is written and read back. With the parasitics left in place after
+# extract_parasitics, the trial-9 rounds read the quarter tree at 227 ps at
+# SS, where the estimate and the trial-8 sign-off run read about 350 ps.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/objects/$name.spef
+read_spef $build/objects/$name.spef
+
+# Constraints
+# The port budgets count from the mean clock arrival, which the SDC reads
+# when it is loaded, so it comes after the parasitics.
+read_constraints $sdc
+set_propagated_clock [all_clocks]
 unset_dont_use [get_lib_cells $hold_buffers]
 report_stage ${name}_before
 

@@ -108,7 +108,8 @@ if {$mode eq "shift" && [llength $gate_enables]} {
 unset_timing_derate
 
 # Parasitics
-# RCX runs once for each routed database, and every later session reads its SPEF.
+# RCX runs once for each routed database, and every later session reads its SPEF. The cuts
+# take the kit's via resistance, which the technology LEF lacks, as in the sign-off extraction.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -117,6 +118,9 @@ foreach net [$block getNets] {
 if {$routed} {
   set spef $work_dir/extracted.spef
   if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef

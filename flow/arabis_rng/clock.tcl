@@ -200,6 +200,29 @@ foreach net [$block getNets] {
 }
 puts "Clock: $far_buffers far registers get a buffer of their own"
 
+# Spread leaves
+# A leaf buffer whose registers spread over more than 35 um drives up to
+# 23 fF, and its registers arrived 35 ps after the root tree's mean in the
+# first build of trial-9, so such a leaf takes the next drive strength.
+set spread_limit [ord::microns_to_dbu 35]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  if {![regexp {^BUFx8_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread <= $spread_limit} continue
+  $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+  incr upsized
+}
+puts "Clock: $upsized spread leaf buffers upsized"
+
 # Tree drivers
 # The mux cells are weak, so a strong buffer beside each one drives its tree.
 foreach mux {u_mux_root u_mux_half u_mux_quarter u_mux_apb} {
