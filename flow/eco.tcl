@@ -43,7 +43,9 @@ set shift [expr {$sdc eq $sdc_shift}]
 set last [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
 set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
 set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
+if {!$shift} { unset_case_analysis [get_ports {scan_en scan_in*}] }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {!$shift} { set_case_analysis 0 [get_ports {scan_en scan_in*}] }
 set needed [expr {$hold_slack < 0 || ($slow && !$shift && ($setup_slack < 0 || $electrical > 0))}]
 puts [format "ECO: hold %.1f ps, setup %.1f ps, %d slew and capacitance misses" $hold_slack $setup_slack $electrical]
 

@@ -32,11 +32,17 @@ update_parasitics
 # Hold runs at the slow corner first, then at the fast corner, in func and
 # then in shift, and a last slow pass repairs setup without removing
 # buffers, so that the hold buffers stay. The first session on global
-# routes also mends slew and capacitance.
+# routes also mends slew and capacitance, with the func case values on the
+# scan inputs lifted: with them, long stitches into SI pins kept up to
+# 0.71 ns of slew at SS in trial-9.
 unset_dont_use [get_lib_cells $hold_buffers]
 foreach step $::env(REPAIR) {
   switch $step {
-    design { repair_design }
+    design {
+      unset_case_analysis [get_ports {scan_en scan_in*}]
+      repair_design
+      set_case_analysis 0 [get_ports {scan_en scan_in*}]
+    }
     setup { repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_buffer_removal }
     hold { repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes }
     default { stage_error "unknown repair $step" }

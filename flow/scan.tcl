@@ -144,9 +144,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # Chain wires
 # A chain's last flop can lie far from its scan_out pin (0.97 ns of slew in
-# trial-8), so the stitched nets get electrical repair.
+# trial-8), so the stitched nets get electrical repair. The func case values
+# on scan_en and scan_in hide the scan inputs from it, so they are lifted.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_in*}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_in*}]
 
 global_connect
 detailed_placement

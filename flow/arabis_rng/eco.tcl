@@ -3,7 +3,9 @@
 # parasitics are extracted. Electrical repair comes first there, because its
 # buffers change the paths that setup repair sees.
 if {$slow && !$shift} {
+  unset_case_analysis [get_ports {scan_en scan_in*}]
   repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_in*}]
   repair_timing -setup -setup_margin 0 -max_passes $repair_passes -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0 -max_passes $repair_passes
