@@ -49,7 +49,7 @@ define openroad_stage
 	@test -s $@
 endef
 
-$(B)/stamps/synth: $(VERILOG_FILES) flow/synth.tcl $(SETUP) FORCE
+$(B)/stamps/synth: $(VERILOG_FILES) flow/synth.tcl scripts/flop_names.py $(SETUP) FORCE
 	$(stamp)
 $(B)/1_synth.v: $(B)/stamps/synth
 	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(B)/logs/1_synth.log

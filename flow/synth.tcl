@@ -30,6 +30,13 @@ foreach master $macro_masters { lappend slang_args --blackboxed-module $master }
 read_slang {*}$slang_args {*}$::env(VERILOG_FILES)
 hierarchy -check -top $design
 
+# Register arrays as declared
+# Each dump writes a copy of the design, because write_json reorders what it
+# writes and ABC's result follows the order of the cells it is given.
+design -push-copy
+write_json $build/objects/1_synth_arrays.json
+design -pop
+
 # Synchronizer flops
 # They are tagged before flattening, so that scan can leave them off the chains.
 foreach module $synchronizer_modules {
@@ -38,6 +45,16 @@ foreach module $synchronizer_modules {
 
 # Generic synthesis
 synth -top $design -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# RTL names of the flops
+# They are read before opt -purge drops the other names of each flop output.
+# Memory widening packs several words of a register array into one, so the
+# names put each bit back at the word and bit that the RTL declares.
+design -push-copy
+write_json $build/objects/1_synth_generic.json
+design -pop
+exec python3 scripts/flop_names.py $build/objects/1_synth_arrays.json $build/objects/1_synth_generic.json \
+  > $build/objects/1_synth_flop_names.tsv
 opt -purge
 
 # Flop names follow the registers they hold
@@ -64,6 +81,36 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_hi -locell {*}$tie_lo
 insbuf -buf $port_buffer A Y
+
+# RTL register names
+# Renaming waits until the netlist is mapped, so that ABC sees the cells in
+# the same order. Each flop first takes a private name, because its RTL name
+# can be another flop's present name.
+set rtl_names [dict create]
+set file [open $build/objects/1_synth_flop_names.tsv]
+while {[gets $file line] >= 0} {
+  lassign [split $line \t] name rtl_name
+  dict set rtl_names ${name}_reg ${rtl_name}_reg
+}
+close $file
+set renames {}
+foreach cell [tee -q -s result.string select -list t:DFF*] {
+  set name [string range $cell [string first / $cell]+1 end]
+  if {[dict exists $rtl_names $name] && [dict get $rtl_names $name] ne $name} {
+    lappend renames $name [dict get $rtl_names $name]
+  }
+}
+yosys cd $design
+set index 0
+foreach {name rtl_name} $renames {
+  tee -q rename $name "\$rtl_name_[incr index]"
+}
+set index 0
+foreach {name rtl_name} $renames {
+  tee -q rename "\$rtl_name_[incr index]" $rtl_name
+}
+yosys cd ..
+puts "Renamed [expr {[llength $renames] / 2}] flops after their RTL registers"
 
 # Checks and netlist
 tee -o $build/reports/1_synth_check.txt check
