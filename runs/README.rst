@@ -121,3 +121,25 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 after detailed routing
      - first_route.rst
+   * - trial-9
+     - f8ed0b8 (R24 start, Q-output SLVT dividers, SLVT divided trees, core sized for scan cells)
+     - placement
+     - 107,808 (synthesis)
+     - 20,447 (53%); core 276.48 x 138.24 um at 53.1% start, 52.8% at global placement
+     - every clock met
+     - 0.0
+     - not repaired
+     - not run
+     - not run
+     - divided_trees.rst
+   * - trial-9
+     - same
+     - tree, repair on global routes, detailed route, extraction, GDS (8_finish); ECO rounds stopped
+     - 109,130 logic cells
+     - 20,821 (54%)
+     - +10.3 at global route; sign-off setup met at SS, TT and FF in both modes (+11.3 func SS)
+     - 0.0
+     - sign-off: func met; shift -3.85 (SS, 2 endpoints), -0.02 (FF, 1 endpoint)
+     - none
+     - 0 after detailed routing
+     - trial9_signoff.rst

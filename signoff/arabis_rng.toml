@@ -48,6 +48,13 @@ name = "tap_ready"
 modes = ["func"]
 input_ns = [0.0, 1.78]
 
+# The clock generator samples qphase_in on its own tap of the clk_root port,
+# ahead of the root tree, so that the divided clocks leave their dividers
+# early enough to meet the root tree.
+[[timing.offset]]
+name = ["u_clock_reset.half_divider_reg", "u_clock_reset.quarter_divider_reg", "u_clock_reset.running_reg"]
+reason = "clock generator flops on the early tap of the clk_root port, about 270 ps ahead of the root tree at SS; they alone sample qphase_in, whose budget counts from the root tree mean and is met at every corner"
+
 # In shift every port is timed on scan_clk, so every port gets the tester budget.
 [[timing.port]]
 name = "*"
