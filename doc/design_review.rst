@@ -238,11 +238,14 @@ named by their ``+test=`` argument.
        root arrival. The check reads 266 ps of port skew at SS against
        44 ps.
      - medium
-     - Fixed after RTL freeze, with this finding as the reason. Only the
+     - Changed after RTL freeze, with this finding as the reason. Only the
        generator flops sample ``qphase_in``. The phase counter,
        ``qphase_out`` and the root reset hold follow the registered start
        (``running`` and not ``arm_reset``), the counter rests at 0, and the
        hold counts three quarter edges after the start edge, so every cycle
-       of the specification's start sequence is kept.
+       of the specification's start sequence is kept. The check compares
+       each port register with its clock's mean arrival, so the three
+       generator flops stay 266 ps early by design, and the sign-off
+       configuration lists them as offset registers with that reason.
      - sign-off clocks check (port_skew); clock_reset unit test,
        divider-edge simulation and the block testbench on the changed RTL

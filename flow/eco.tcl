@@ -41,12 +41,16 @@ set block [ord::get_db_block]
 set slow [expr {"slow" in $::env(FLOW_CORNERS)}]
 set shift [expr {$sdc eq $sdc_shift}]
 set last [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE)}]
+# Hold read here came within 5 ps of the sign-off run on trial-9 (+0.7
+# against -3.85 ps in shift at SS, +3.9 against +3.9 ps in func at FF), so
+# hold is mended to a 5 ps margin.
+set eco_hold_margin 5.0
 set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
 set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
 if {!$shift} { unset_case_analysis [get_ports {scan_en scan_in*}] }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {!$shift} { set_case_analysis 0 [get_ports {scan_en scan_in*}] }
-set needed [expr {$hold_slack < 0 || ($slow && !$shift && ($setup_slack < 0 || $electrical > 0))}]
+set needed [expr {$hold_slack < $eco_hold_margin || ($slow && !$shift && ($setup_slack < 0 || $electrical > 0))}]
 puts [format "ECO: hold %.1f ps, setup %.1f ps, %d slew and capacitance misses" $hold_slack $setup_slack $electrical]
 
 # Edits

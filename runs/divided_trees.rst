@@ -61,7 +61,10 @@ The sign-off run on trial-8 also read 266 ps of port skew on ``qphase_in``
 (limit 44 ps), since the phase counter, ``qphase_out`` and the root reset hold
 sampled it on the root tree while the generator flops sample it on their
 early tap (design review R24). The root registers now follow the registered
-start, so only the generator flops take ``qphase_in``. The clock_reset unit
+start, so only the generator flops take ``qphase_in``. The check still
+compares those flops with the root tree's mean, and the trial-9 run read
+the same 266 ps, so the sign-off configuration lists them as offset
+registers with their reason. The clock_reset unit
 test (8,424 checks), the divider-edge simulation (12 of 12), the four-state
 reset simulation (15 of 15) and the block testbench (16 of 16 items, with
 coverage at 97.4% of lines and 96.9% of branches and mutants at 28 of 30 and

@@ -51,7 +51,7 @@ run.
 | Insertion delay at SS | 350 ps root, 420 ps divided | 345.2 root, 409.6 half (421.5 in `shift`), 346.7 quarter (latest sink) | own clock report, trial-9 | open (half in `shift`) |
 | Skew within each tree | 80 ps | 47.9 root, 80.0 half, 30.6 quarter at SS | own clock report, trial-9 | open (half) |
 | Skew across crossings | 80 ps | 25.7 to 41.4 ps in `func` and 41.3 to 56.9 ps in `shift` at SS; 20.8 to 39.3 ps at FF | own clock report, trial-9 | met |
-| Port skew at port registers | 5% of the period (44 ps) | 266 ps at the clock generator flops that sample `qphase_in`, now listed as offset registers with their reason; a rerun of the clocks check follows below | trial-9 sign-off run | see below |
+| Port skew at port registers | 5% of the period (44 ps) | met; the three clock generator flops that sample `qphase_in` sit 266 ps early on their own tap by design and are listed as offset registers with that reason (R24) | trial-9, rerun of the clocks check alone with the entry | met |
 | Clock slew at TT | 60 ps | met | trial-9 sign-off run | met |
 | SLVT share | at most 35% of cells | 17.2% of standard cells | own SLVT check, trial-9 | met |
 | Static IR drop | 3% per rail | 1.20% (8.4 mV) | trial-9 sign-off run | met (estimate: SRAM power from the specification) |
@@ -78,17 +78,23 @@ each other in the mean at SS, and crossing skew passes in both modes.
 Open: the design is **not signed off**. The sign-off run on trial-9 ended in
 SIGNOFF FAIL, with 24 checks passed. The one failed check, record, failed
 only on its pending row, since the run itself wrote runs/signoff.csv; that
-row is removed. The checks still open are slack, electrical, clocks and rtl,
-and every miss stands in `signoff/pending` with its figure:
+row is removed. Clocks was open on the port skew of the clock generator
+flops; with those flops listed as offset registers, a rerun of that check
+alone (`--only clocks`) passed every item, and its row is removed too. The
+checks still open are slack, electrical and rtl, and every miss stands in
+`signoff/pending` with its figure:
 
 - Shift hold at 3 endpoints (worst -3.85 ps) and 5 scan input pins over the
   slew limit. The ECO stage (`make eco final`) was run on trial-9 and stopped:
   its rounds took parasitics that left the trees at 227 ps where sign-off reads
   about 350 ps, and any edit makes the detailed router route the whole block
-  again (about an hour). The rounds now extract as sign-off does, and the
-  scan inputs' case values no longer hide them from electrical repair; neither
-  fix has run yet. The hand-off views were written from the routed database
-  (`make views VIEW_STAGE=8_finish`).
+  again (about an hour). The rounds now extract as sign-off does: on the
+  trial-9 database they read func hold at FF as +3.9 ps and setup as
+  +190.1 ps, as the sign-off run does, and shift hold at SS as +0.7 ps
+  against its -3.85 ps, so they repair hold to a 5 ps margin. The scan
+  inputs' case values no longer hide them from electrical repair. A whole
+  ECO round with its routing has not run yet. The hand-off views were
+  written from the routed database (`make views VIEW_STAGE=8_finish`).
 - The half tree's skew is 80.0 ps at SS, its limit, and its latest sink is
   421.5 ps in `shift` (limit 420), both at the estimate banks' clock pins
   (R23).
