@@ -92,9 +92,13 @@ checks still open are slack, electrical and rtl, and every miss stands in
   trial-9 database they read func hold at FF as +3.9 ps and setup as
   +190.1 ps, as the sign-off run does, and shift hold at SS as +0.7 ps
   against its -3.85 ps, so they repair hold to a 5 ps margin. The scan
-  inputs' case values no longer hide them from electrical repair. A whole
-  ECO round with its routing has not run yet. The hand-off views were
-  written from the routed database (`make views VIEW_STAGE=8_finish`).
+  inputs' case values no longer hide them from electrical repair. The
+  corrected rounds were started again on trial-9 as this landed: they
+  added hold buffers at 2 endpoints in func at FF and 2 in shift at SS and
+  8 buffers on 3 slow nets, and the whole block was being
+  routed again (third router pass, 1,940 violations and falling), so no
+  sign-off figure comes from them yet. The hand-off views were written from
+  the routed database (`make views VIEW_STAGE=8_finish`).
 - The half tree's skew is 80.0 ps at SS, its limit, and its latest sink is
   421.5 ps in `shift` (limit 420), both at the estimate banks' clock pins
   (R23).
@@ -104,7 +108,8 @@ checks still open are slack, electrical and rtl, and every miss stands in
   synthesized netlist that leaves 96 registers, the outputs of the rotator
   lanes' sine and cosine tables, which synthesis retimes into 64 unnamed flops.
 - `make signoff` has not run end to end from a clean checkout. The stages ran
-  one by one on this machine, and CI covers the flow through placement.
+  one by one on this machine, and CI covers the flow through placement (6
+  passed, 0 failed on a clean clone of dfdb126).
 - Two mutants survive: `est_match` stuck at 1 in the gearbox, which no port
   can show because the detector restarts at each slot's first estimate, and
   a stage of the scan clock delay, which only scan mode uses and which the
