@@ -93,9 +93,9 @@ checks still open are slack, electrical and rtl, and every miss stands in
   +190.1 ps, as the sign-off run does, and shift hold at SS as +0.7 ps
   against its -3.85 ps, so they repair hold to a 5 ps margin. The scan
   inputs' case values no longer hide them from electrical repair. The
-  corrected rounds were started again on trial-9 as this landed: they
-  added hold buffers at 2 endpoints in func at FF and 2 in shift at SS and
-  8 buffers on 3 slow nets, and the whole block was being
+  corrected rounds were started again on trial-9 as this landed. They
+  added hold buffers at 2 endpoints in func at FF and 2 in shift at SS, and
+  8 buffers on the 3 nets with slew misses, and the whole block was being
   routed again (third router pass, 1,940 violations and falling), so no
   sign-off figure comes from them yet. The hand-off views were written from
   the routed database (`make views VIEW_STAGE=8_finish`).
