@@ -95,9 +95,10 @@ checks still open are slack, electrical and rtl, and every miss stands in
   inputs' case values no longer hide them from electrical repair. The
   corrected rounds were started again on trial-9 as this landed. They
   added hold buffers at 2 endpoints in func at FF and 2 in shift at SS, and
-  8 buffers on the 3 nets with slew misses, and the whole block was being
-  routed again (third router pass, 1,940 violations and falling), so no
-  sign-off figure comes from them yet. The hand-off views were written from
+  8 buffers on the 3 nets with slew misses, and the whole block was routed
+  again to 0 violations; the finishing stage and the sign-off run on that
+  database had not run when this landed, so no sign-off figure comes from
+  them yet. The hand-off views were written from
   the routed database (`make views VIEW_STAGE=8_finish`).
 - The half tree's skew is 80.0 ps at SS, its limit, and its latest sink is
   421.5 ps in `shift` (limit 420), both at the estimate banks' clock pins
