@@ -96,9 +96,12 @@ checks still open are slack, electrical and rtl, and every miss stands in
   corrected rounds were started again on trial-9 as this landed. They
   added hold buffers at 2 endpoints in func at FF and 2 in shift at SS, and
   8 buffers on the 3 nets with slew misses, and the whole block was routed
-  again to 0 violations; the finishing stage and the sign-off run on that
-  database had not run when this landed, so no sign-off figure comes from
-  them yet. The hand-off views were written from
+  again to 0 violations and finished (10_final). The sign-off run has not
+  judged that database. Read with the rounds' own extraction, it has setup
+  +28.1 ps at SS, func hold +6.5 ps at FF and shift hold +1.7 ps at SS, but
+  15 slew or capacitance misses at SS where the routed database had 5, since
+  routing the block again moved its wires. So the ECO has not converged,
+  and the hand-off stays the routed database of trial-9. The hand-off views were written from
   the routed database (`make views VIEW_STAGE=8_finish`).
 - The half tree's skew is 80.0 ps at SS, its limit, and its latest sink is
   421.5 ps in `shift` (limit 420), both at the estimate banks' clock pins
