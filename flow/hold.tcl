@@ -40,11 +40,14 @@ foreach step $::env(REPAIR) {
   switch $step {
     design {
       unset_case_analysis [get_ports {scan_en scan_in*}]
-      repair_design
+      repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
       set_case_analysis 0 [get_ports {scan_en scan_in*}]
     }
     setup { repair_timing -setup -setup_margin $setup_margin_ps -max_passes $repair_passes -skip_buffer_removal }
-    hold { repair_timing -hold -hold_margin $hold_margin_ps -max_passes $repair_passes }
+    hold {
+      set margin [expr {$sdc eq $sdc_shift ? $shift_hold_margin_ps : $hold_margin_ps}]
+      repair_timing -hold -hold_margin $margin -max_passes $repair_passes
+    }
     default { stage_error "unknown repair $step" }
   }
 }

@@ -216,10 +216,11 @@ proc report_vt_share {file} {
 
 # The functional clock of a register, from the scan clock mux that its clock
 # comes through, walking back over buffers, inverters and clock gates. A
-# register on no mux (the clock generator) gives an empty string.
-proc clock_domain {inst} {
+# register on no mux (the clock generator) gives an empty string. An SRAM
+# names its clock pin.
+proc clock_domain {inst {pin_name CLK}} {
   global scan_clock_muxes
-  set iterm [$inst findITerm CLK]
+  set iterm [$inst findITerm $pin_name]
   for {set depth 0} {$depth < 100} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
@@ -269,6 +270,23 @@ proc clock_arrivals {clock corner {skip {}}} {
   if {![llength $values]} { return {0 0 0 0} }
   return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+}
+
+# Clock arrival in ps at one clock pin at one corner, early and late averaged
+proc pin_clock_arrival {pin clock corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {max min} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ $corner \\S+ $clock \\^" [$path tag]]} { lappend times [$path arrival] }
+    }
+    $paths finish
+  }
+  if {![llength $times]} { stage_error "no $clock arrival at [get_full_name $pin] at $corner" }
+  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
 
 # Registers clocked straight from the clk_root port (the clock generator)

@@ -44,7 +44,11 @@ foreach module $synchronizer_modules {
 }
 
 # Generic synthesis
-synth -top $design -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Registers on a memory's read data stay registers (-nordff). Folded into
+# the read port, the rotator lanes' sine and cosine table registers came out
+# as 64 flops without an RTL name, which the sign-off command's register
+# comparison cannot match (run trial-9).
+synth -top $design -flatten -booth -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # RTL names of the flops
 # They are read before opt -purge drops the other names of each flop output.

@@ -136,15 +136,19 @@ proc upper_nets {root} {
 }
 
 # SRAM clocks
-# Each SRAM gets a strong buffer of its own in place of a leaf buffer. It is
-# fed from the nearest net one level above the leaves and placed beside that
-# net's driver, so the SRAM is clocked like the flops, plus its wire.
+# Each SRAM gets a strong buffer of its own in place of a leaf buffer, fed
+# from the nearest net one level above the leaves. The buffer stands at the
+# SRAM's clock pin, so that the long wire hangs on the upper net, loaded by
+# one buffer input, and not on the 25 fF clock pin: placed beside the upper
+# net's driver in trial-9, it left the half tree's four far banks (84 to
+# 120 um) at 409.6 ps at SS, 65 ps after the tree's mean.
 set candidates {}
 foreach entry $held {
   lassign $entry pin root
   if {![dict exists $candidates $root]} { dict set candidates $root [upper_nets $root] }
 }
 set macro_buffers 0
+set macro_sources {}
 foreach entry $held {
   lassign $entry pin root
   set inst [$pin getInst]
@@ -167,9 +171,9 @@ foreach entry $held {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  lassign [[$best getFirstOutput] getAvgXY] found driver_x driver_y
-  $buffer setLocation $driver_x $driver_y
+  $buffer setLocation [expr {$x - [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]}] $y
   $buffer setPlacementStatus PLACED
+  dict set macro_sources [$buffer getName] $best
   puts [format "Clock: %s from %s, %.1f um away" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   incr macro_buffers
 }
@@ -322,3 +326,34 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Late SRAMs
+# An SRAM whose clock still arrives more than 15 ps after its register
+# tree's mean at the slow corner takes its buffer's input from the net one
+# level further up, a buffer stage earlier.
+set late_limit 15.0
+set moved 0
+dict for {buffer_name source} $macro_sources {
+  set buffer [$block findInst $buffer_name]
+  set sram ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set sram [$iterm getInst] }
+  }
+  set clock [clock_domain $sram clk]
+  if {$clock eq ""} { stage_error "no register tree found for [$sram getName]" }
+  set mean [lindex [clock_arrivals $clock slow $generator] 0]
+  set pin [get_pins [$sram getName]/clk]
+  set arrival [pin_clock_arrival $pin $clock slow]
+  puts [format "Clock: %s at %.1f ps, %s mean %.1f ps" [$sram getName] $arrival $clock $mean]
+  if {$arrival - $mean <= $late_limit} continue
+  set input [[[$source getFirstOutput] getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set parent [$input getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $parent
+  estimate_parasitics -placement
+  set arrival [pin_clock_arrival $pin $clock slow]
+  puts [format "Clock: %s moved up to %s, now at %.1f ps" [$sram getName] [$parent getName] $arrival]
+  incr moved
+}
+puts "Clock: $moved SRAM clocks moved one level up"

@@ -78,6 +78,15 @@ set lockup_latch DLLx1_ASAP7_75t_L
 # misses its clock by far.
 set setup_margin_ps 10
 set hold_margin_ps 10
+# Shift hold on global routes came out 14 ps worse on the extracted routing
+# of trial-9 (scan_in[8] into an SI pin at SS: -3.85 ps after a 10 ps
+# margin), so shift paths, whose setup has microseconds to spare, get more.
+set shift_hold_margin_ps 20
+# Slew and capacitance are repaired on global routes with headroom, since
+# the detailed routes of trial-9 and of its ECO round moved wires and raised
+# the slew at SS past the limit on nets that global routing had left under.
+set slew_margin_percent 15
+set cap_margin_percent 15
 set repair_passes 10
 set hold_buffers {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
