@@ -31,7 +31,7 @@
   "clocks": [
     {"port": "clk_root", "period_ns": 0.888888, "target_ns": 0.888888},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
@@ -42,7 +42,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=resets", "+test=qphase", "+test=apb_reset", "+test=slow_tap", "+test=swap_race",
-                 "+test=probe_mix", "+test=full_scale", "+test=before_commit", "+test=overlap", "+test=result_race"]
+                 "+test=probe_mix", "+test=full_scale", "+test=before_commit", "+test=overlap", "+test=result_race",
+                 "+test=scan_clock"]
   },
   "spec": "doc/specification.rst",
   "model": "model/arabis_model_pkg.sv",

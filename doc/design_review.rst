@@ -99,7 +99,8 @@ named by their ``+test=`` argument.
        within 20 ps and spread within 30 ps. Root padding sits below the
        divider tap, and the scan clock reaches the divided muxes through a
        matched delay.
-     - crossing-skew and insertion-delay reports, both corners and modes
+     - crossing-skew and insertion-delay reports, both corners and modes;
+       ``scan_clock`` (the divided domains clocked through the matched delay)
    * - R11
      - Divider flops clocked from an early tap sat about 270 ps before the
        other root flops, so a timed pair inside ``clk_root`` broke the 80 ps

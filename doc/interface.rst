@@ -238,8 +238,10 @@ The slave follows APB with wait states. An access starts with ``apb_psel``
 high and ``apb_penable`` low, and ends in the first cycle with ``apb_penable``
 and ``apb_pready`` both high. ``apb_prdata`` and ``apb_pslverr`` are valid in
 that cycle. An access to a register of the ``pclk`` domain ends in its second
-cycle. Any other access crosses to ``clk_quarter`` and back and takes about
-ten ``pclk`` cycles. A write that ends with ``apb_pslverr`` changes nothing,
+cycle. So does an access to the DSP domains that starts while ``DSP_STATUS``
+shows them in reset, because the ``pclk`` side refuses it without crossing.
+Any other access crosses to ``clk_quarter`` and back and takes about ten
+``pclk`` cycles. A write that ends with ``apb_pslverr`` changes nothing,
 and a read that ends with it returns 0. The one exception is a write in flight
 when ``rst_n`` asserts: if it had already reached the DSP side, it may have
 landed in a slot or result table (which reset does not clear) although the

@@ -846,6 +846,11 @@ The rotator lanes run only during a search, so each lane's registers sit behind
 a clock gate (``clock_gate``, a wrapper around the kit's ICG cell) whose test
 enable is ``scan_en``.
 
+With ``scan_mode`` high and ``scan_en`` low the functional logic captures on
+``scan_clk`` in every domain. The half and quarter domains then take their
+clock through ``clock_delay``, leave reset three ``scan_clk`` edges after
+``rst_n`` rises, and APB accesses cross to the quarter side as in ``func``.
+
 
 Unit interfaces
 ===============

@@ -83,6 +83,12 @@ module arabis_rng_tb;
     forever #5.0 pclk = ~pclk;
   end
 
+  // scan_clk follows pclk while a run needs it, so that the APB master keeps
+  // its timing when scan_mode hands the APB side to scan_clk.
+  bit scan_running = 0;
+
+  always @(pclk) scan_clk = scan_running && pclk;
+
   initial begin
     #(WATCHDOG_NS);
     $display("ERROR: watchdog expired at %0.1f ns in test %s", $realtime, test);
@@ -99,12 +105,14 @@ module arabis_rng_tb;
   longint     quarter_cycle = 0;
   logic [1:0] fft_phase = 2'd3;
   event       quarter_edge;
+  realtime    quarter_edge_time = 0.0;
 
   always @(posedge clk_root) begin
     root_cycle++;
     fft_phase++;
     if (fft_phase == 2'd0) begin
       quarter_cycle++;
+      quarter_edge_time = $realtime;
       ->quarter_edge;
     end
     #0.1;
@@ -382,8 +390,9 @@ module arabis_rng_tb;
   longint reset_rise_cycle = 0;
   longint first_qphase_cycle = -1;
 
+  // In scan mode the phase counter runs on scan_clk, so the FFT phase says nothing.
   function automatic void check_qphase();
-    if (!checks_on) return;
+    if (!checks_on || scan_mode) return;
     if (qphase_out === 1'b1 && fft_phase != 2'd3)
       fail($sformatf("qphase_out high in FFT phase %0d", fft_phase));
     if (qphase_locked && qphase_out !== (fft_phase == 2'd3))
@@ -861,17 +870,19 @@ module arabis_rng_tb;
                         names[n], delays[n] + 1, error, data, apb_cycles));
       end
 
-      // while the DSP domains are in reset
+      // while the DSP domains are in reset, refused in the second cycle
       repeat (5) @(posedge pclk);
       expect_register(ADDRESS_ID, ID_VALUE, "ID during rst_n");
       apb_transfer(1'b0, ADDRESS_DSP_STATUS, 32'd0, data, error);
       check(!error && data === 32'd1, $sformatf("DSP_STATUS during rst_n: pslverr %b data 0x%08h", error, data));
       apb_transfer(1'b0, ADDRESS_STATUS, 32'd0, data, error);
-      check(error && data === 32'd0, "STATUS read during rst_n fails");
+      check(error && data === 32'd0 && apb_cycles == 2,
+            $sformatf("STATUS read during rst_n fails in %0d pclk cycles", apb_cycles));
       apb_transfer(1'b1, ADDRESS_NEXT_TABLE, 32'd5, data, error);
-      check(error, "NEXT_TABLE write during rst_n fails");
+      check(error && apb_cycles == 2, $sformatf("NEXT_TABLE write during rst_n fails in %0d pclk cycles", apb_cycles));
       apb_transfer(1'b0, ADDRESS_RESULT + 12'd12, 32'd0, data, error);
-      check(error && data === 32'd0, "RESULT read during rst_n fails");
+      check(error && data === 32'd0 && apb_cycles == 2,
+            $sformatf("RESULT read during rst_n fails in %0d pclk cycles", apb_cycles));
 
       release_dsp_reset(n);
       wait_dsp_ready(ready_at);
@@ -937,7 +948,7 @@ module arabis_rng_tb;
   // swap_race: a commit that meets in_map_start, swept over the commit's crossing
   task automatic run_swap_race();
     int offsets [$] = '{-6, -2, 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 16, 18, 22, 26, 30, 34, 40};
-    int swapped_count = 0;
+    int swapped_count = 0, refused_count;
     logic [31:0] data;
     bit error, swapped;
     longint commit_start, commit_end, sample_edge;
@@ -995,7 +1006,46 @@ module arabis_rng_tb;
     end
     check(swapped_count > 0 && swapped_count < offsets.size(),
           $sformatf("the sweep saw both outcomes (%0d of %0d swapped)", swapped_count, offsets.size()));
-    final_checks('{100, 112, 123});
+
+    // NEXT_TABLE writes that meet the swap
+    // Every write starts at the same phase against clk_quarter, so that it
+    // reaches the table a fixed number of quarter cycles later. The MAP start
+    // then steps past it one quarter cycle at a time, and one offset lands the
+    // write in the swap cycle itself, where it must still be refused.
+    refused_count = 0;
+    for (int offset = 4; offset <= 14; offset++) begin
+      logic [27:0] late_word = descriptor_word(180 + offset, 0, 0, 1);
+      bit refused;
+      load_table('{header_word(0, 0, 0), descriptor_word(140 + offset, 0, 0, 1)});
+      commit();
+      do @(posedge pclk);
+      while ($realtime - quarter_edge_time < 1.0 || $realtime - quarter_edge_time >= 1.25);
+      #1;
+
+      model_hold = 1;
+      fork
+        apb_transfer(1'b1, ADDRESS_NEXT_TABLE + 12'd4, {4'd0, late_word}, data, refused, 1);
+        begin
+          repeat (offset) @(quarter_edge);
+          send_symbols(0, 0);
+        end
+      join
+      wait_sent();
+      if (refused) void'(model.apb_write(ADDRESS_NEXT_TABLE + 12'd4, {4'd0, late_word}));
+      release_held_groups();
+      if (!refused) void'(model.apb_write(ADDRESS_NEXT_TABLE + 12'd4, {4'd0, late_word}));
+      $display("table write against a MAP start %0d quarter cycles later: %0s", offset, refused ? "refused" : "taken");
+      if (!refused && refused_count > 0) fail("a table write that met the MAP start later than a refused one was taken");
+      refused_count += refused;
+
+      // both tables must hold what the model holds
+      read_register(ADDRESS_NEXT_TABLE + 12'd4, data, 1);
+      read_register(ADDRESS_CURRENT_TABLE + 12'd4, data, 1);
+      drain(400);
+    end
+    check(refused_count > 0 && refused_count < 11,
+          $sformatf("table writes against the swap saw both outcomes (%0d of 11 refused)", refused_count));
+    final_checks('{100, 112, 123, 144, 154});
   endtask
 
 
@@ -1408,6 +1458,62 @@ module arabis_rng_tb;
   endtask
 
 
+  // scan_clock: scan_mode with scan_en low, so that scan_clk clocks every domain
+  // through its scan clock mux, and back to functional mode
+  task automatic run_scan_clock();
+    logic [31:0] data;
+    realtime ready_at;
+
+    // scan_mode changes only under rst_n and while scan_clk is low
+    assert_dsp_reset();
+    repeat (4) @(posedge pclk);
+    scan_running = 1;
+    @(negedge pclk);
+    #1;
+    scan_mode = 1'b1;
+    repeat (4) @(posedge pclk);
+    #2;
+    rst_n = 1'b1;
+
+    // the DSP domains leave reset on scan_clk alone, and the crossing works
+    wait_dsp_ready(ready_at);
+    expect_register(ADDRESS_THRESHOLD, 32'h0000_FF00, "THRESHOLD after rst_n in scan mode");
+    write_register(ADDRESS_THRESHOLD, 32'h0000_0042);
+    read_register(ADDRESS_THRESHOLD, data);
+    write_register(ADDRESS_RESULT + 12'(4 * 321), 32'h5CA7_C10C);
+    read_register(ADDRESS_RESULT + 12'(4 * 321), data);
+    write_register(ADDRESS_NEXT_TABLE + 12'd8, {4'd0, descriptor_word(322, 2, 3, 1)});
+    read_register(ADDRESS_NEXT_TABLE + 12'd8, data);
+    expect_register(ADDRESS_STATUS, 32'd0, "STATUS in scan mode");
+    check(rec_valid === 1'b0 && tap_valid === 1'b0, "no record or tap beat in scan mode");
+
+    // functional mode again
+    assert_dsp_reset();
+    repeat (2) @(posedge pclk);
+    @(negedge pclk);
+    #1;
+    scan_mode = 1'b0;
+    scan_running = 0;
+    repeat (20) @(posedge clk_root);
+    release_dsp_reset(2);
+    wait_dsp_ready(ready_at);
+    expect_register(ADDRESS_THRESHOLD, 32'h0000_FF00, "THRESHOLD after rst_n in functional mode");
+    expect_register(ADDRESS_RESULT + 12'(4 * 321), 32'h5CA7_C10C, "RESULT[321] kept through both resets");
+
+    scene = new(32'd121);
+    scene.channel(2, 64);
+    scene.noise = 200.0;
+    scene.burst(2, 0, 2, 0, 1, 9000.0, 45.0);
+    load_table('{header_word(0, 1, 0), descriptor_word(323, 2, 0, 2)});
+    commit();
+    send_symbols(0, 1);
+    wait_sent();
+    drain();
+    check(detections_matched == 2, $sformatf("%0d records after scan mode", detections_matched));
+    final_checks('{321, 323});
+  endtask
+
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", root_period));
@@ -1425,6 +1531,7 @@ module arabis_rng_tb;
       "before_commit": run_before_commit();
       "overlap":       run_overlap();
       "result_race":   run_result_race();
+      "scan_clock":    run_scan_clock();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
