@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/arabis_rng.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 .PHONY: ci bench mutants early checks own-checks clock-report slvt utilization \
         divider-edges reset-xcheck scan-shift check-faults signoff unit-tests
@@ -53,6 +54,6 @@ ci:
 signoff: $(B)/10_final.odb
 	$(MAKE) views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/arabis_rng || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/arabis_rng || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
