@@ -230,7 +230,12 @@ named by their ``+test=`` argument.
        and crossing skew is 22 to 60 ps in both modes. The root tree's
        branches still spread by about 54 ps, so its latest register is over
        350 ps, and the half tree's SRAM clock pins, fed over long wires, are
-       late by up to 96 ps. Both stay open.
+       late by up to 96 ps. In run trial-10 each SRAM's clock buffer stands
+       at its pin, and a late SRAM is fed one tree level up. Every own
+       limit is then met at SS: latest sinks 334.4 ps (root), 364.4 ps
+       (half) and 365.5 ps (quarter), skew 57.6, 31.8 and 51.5 ps, and
+       crossing skew 26.5 to 71.9 ps in both modes. The plan's 20 ps mean
+       offset and 30 ps spread stay open.
      - own clock report on the final database
    * - R24
      - The clock generator samples ``qphase_in`` on its own early tap of the

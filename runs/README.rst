@@ -143,3 +143,25 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 after detailed routing
      - trial9_signoff.rst
+   * - trial-10
+     - 22e860b (memory read registers kept, SRAM clock buffers at their pins, 20 ps shift hold margin, 15% slew and capacitance headroom)
+     - placement
+     - 107,377 (synthesis)
+     - 20,440 (54%); core 275.94 x 137.97 um at 53.1% start, 53.0% at global placement
+     - +21.0
+     - 0.0
+     - not repaired
+     - not run
+     - not run
+     - trial10.rst
+   * - trial-10
+     - same
+     - tree, repair on global routes, detailed route, ECO round (1 hold buffer, whole block routed again), 10_final, ``make signoff``
+     - 116,031 cells other than fill, tap and decap
+     - 14,798.5 standard cells (sign-off figure)
+     - +10.2 at global route; sign-off setup met at SS, TT and FF in both modes (+27.5 func SS)
+     - 0.0
+     - sign-off: met in both modes at every corner (worst +4.45, FF)
+     - none
+     - 0 after detailed routing and after the ECO routing
+     - trial10.rst

@@ -78,6 +78,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+[[retimed]]
+registers = ["u_detector.cordic_z[1]*"]
+reason = "cordic_z[0] holds only 0 or -32768 and the first CORDIC angle is 8192, so synthesis removes the constant low bits of cordic_z[1] and merges the rest into other registers"
+
 [power]
 workload = "test=workload"
 from_ns = "traffic_start_ns"
