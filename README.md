@@ -43,7 +43,7 @@ table, and runs/trial10.rst the record of this run.
 | Mutants | 26 of 30 and 14 of 20 caught | 29 of 30, 18 of 20 | same | met |
 | Gate-level simulation | bench passes on the synthesized and routed netlists | 24 of 24 | same | met |
 | Equivalence, routed against synthesized netlist | proved | 11,905 of 11,905 registers and 230 of 230 outputs proved (with `scan_en` = 0) | same | met |
-| Equivalence with the RTL (`rtl` check) | proved | trial-10 sign-off run: 13 of 11,981 registers differ (`u_detector.cordic_z[2]`, fed by `cordic_z[1]` bits that synthesis removed). With those bits listed under `[[retimed]]`, a rerun of the check alone passes: outputs, clocks, resets and macro inputs proved, 10,928 of 11,983 registers proved, and 1,055 compare points rest on 64 random runs of 20,000 cycles with no difference | trial-10, `--only rtl` rerun with the configuration of 77a2695 | met (not a full proof) |
+| Equivalence with the RTL (`rtl` check) | proved | trial-10 sign-off run: 13 of 11,981 registers differ (`u_detector.cordic_z[2]`, fed by `cordic_z[1]` bits that synthesis removed). With those bits listed under `[[retimed]]`, a rerun of the check alone passes: outputs, clocks, resets and macro inputs proved, 10,928 of 11,983 registers proved, and 1,055 compare points rest on 64 random runs of 20,000 cycles with no difference | trial-10, `--only rtl` rerun with the configuration of 9bcf43a | met (not a full proof) |
 | Cell count | nearest 50,000 with LANES 2 to 6 | 107,377 at synthesis, 116,031 routed cells other than fill, tap and decap (LANES = 2) | trial-10 | over the estimate, see R12 and R22 |
 | Starting utilization | 53% +/- 2 | 53.1% at the floorplan, 53.0% at global placement | own utilization check, trial-10 | met |
 | Setup within 5% after placement | -44 ps on `clk_root` | +21.0 ps | trial-10 | met |
