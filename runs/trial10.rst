@@ -203,3 +203,7 @@ The own checks that ``make signoff`` ran after the command all passed:
 clock report 40 of 40, SLVT share 14.9%, starting utilization 53.0%, scan
 shift 16 of 16 chains (11,882 scan flops), divider edges 12 of 12 and
 four-state reset 15 of 15.
+
+A rerun of the clocks check alone (``--only clocks``) with the new pending
+row reads both clock slew items as open under it and passes the rest. A
+whole run with the present configuration has not been made.

@@ -94,7 +94,8 @@ SIGNOFF FAIL with 24 checks passed:
   buffer is already a BUFx12f, and its 18 registers reach 65 um away, below
   the tree stage's 80 um far-sink rule. The other 62 pins were not traced.
   Trial-9 met this limit. A clock buffer added now would need another
-  routing of the whole block, which did not fit in this run.
+  routing of the whole block, which did not fit in this run. A rerun of the
+  clocks check alone reads it as open under its pending row.
 - rtl: in the whole run, 13 registers (`u_detector.cordic_z[2]` bits 3 to
   15) differed from the RTL, because synthesis removes the constant low bits
   of `cordic_z[1]` and the check cut at the RTL registers that it could not
@@ -116,7 +117,10 @@ SIGNOFF FAIL with 24 checks passed:
   traces each to the ports and gives the reason that no allowed input shows
   it.
 
-Every miss stands in `signoff/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure. Taken together, the
+whole run and the two reruns of single checks leave clocks as the only open
+check, so a whole run with the present configuration should end in SIGNOFF
+OPEN. That run has not been made.
 
 The SRAM timing and power views are typical only, so every figure on an SRAM
 path, power and IR drop is an estimate.
