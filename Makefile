@@ -106,15 +106,24 @@ $(B)/8_finish.odb: $(B)/stamps/finish
 	FINISH_IN=7_route FINISH_OUT=8_finish $(call openroad_stage,flow/finish.tcl)
 
 # ECO rounds, each on parasitics that flow/extract.tcl takes from its input
-$(B)/stamps/eco: $(B)/7_route.odb flow/extract.tcl flow/eco.tcl flow/$(DESIGN)/eco.tcl $(COMMON) $(SDC) FORCE
+$(B)/stamps/eco: $(B)/7_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/$(DESIGN)/eco.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(B)/9_eco.odb: $(B)/stamps/eco
 	EXTRACT_IN=7_route EXTRACT_OUT=9_eco_fast $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/logs/9_eco_fast_extract.log
 	FLOW_CORNERS=fast ECO_IN=7_route ECO_OUT=9_eco_fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/9_eco_fast.log
 	EXTRACT_IN=9_eco_fast EXTRACT_OUT=9_eco_shift $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/logs/9_eco_shift_extract.log
 	FLOW_CORNERS=slow ECO_SDC=constraints/shift.sdc ECO_IN=9_eco_fast ECO_OUT=9_eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/9_eco_shift.log
-	EXTRACT_IN=9_eco_shift EXTRACT_OUT=9_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/logs/9_eco_extract.log
-	FLOW_CORNERS=slow ECO_ROUTE=1 ECO_IN=9_eco_shift ECO_OUT=9_eco $(call openroad_stage,flow/eco.tcl)
+	EXTRACT_IN=9_eco_shift EXTRACT_OUT=9_eco_edited $(OPENROAD) flow/extract.tcl 2>&1 | tee $(B)/logs/9_eco_edited_extract.log
+	FLOW_CORNERS=slow ECO_ROUTE=1 ECO_IN=9_eco_shift ECO_OUT=9_eco_edited $(OPENROAD) flow/eco.tcl 2>&1 | tee $(B)/logs/9_eco.log
+	@# A route run that exits with code 3 has taken the wires off the nets of
+	@# pins without an access point (DRT-1231), and a new session routes again.
+	for run in 1 2 3; do \
+	  rc=0; \
+	  ECO_ROUTE_IN=9_eco_edited ECO_OUT=9_eco ECO_ROUTE_RUN=$$run $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(B)/logs/9_eco_route_$$run.log || rc=$$?; \
+	  if [ $$rc -eq 0 ]; then break; fi; \
+	  if [ $$rc -ne 3 ]; then exit $$rc; fi; \
+	done
+	@test -s $@
 
 $(B)/stamps/final: $(B)/9_eco.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)

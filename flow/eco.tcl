@@ -47,8 +47,9 @@ set needed [expr {$hold_slack < $eco_hold_margin || ($slow && !$shift && ($setup
 puts [format "ECO: hold %.1f ps, setup %.1f ps, %d slew and capacitance misses" $hold_slack $setup_slack $electrical]
 
 # Edits
-# Each round leaves the nets that it changed unrouted, and the last round
-# routes those nets if any round changed the block.
+# Each round leaves the nets that it changed unrouted. If any round changed
+# the block, the last round (ECO_ROUTE=1) puts the fill back, and
+# flow/eco_route.tcl routes those nets.
 set edited [expr {[odb::dbBoolProperty_find $block eco_edited] ne "NULL"}]
 if {$needed} {
   set before {}
@@ -90,84 +91,16 @@ if {!$last || !$edited} {
   exit
 }
 
-# Rerouting
-# Only the nets that the rounds changed lost their wires, and each carries
-# the guides of its own round. Fill goes back in first, since the edits
-# removed it.
-set open 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {![llength [$net getGuides]]} { stage_error "[$net getName] has neither wire nor guides" }
-  incr open
-}
-puts "ECO: $open open nets to route"
-
-# Rows hold all three threshold flavours, and a gap takes a filler of its
-# neighbours' implant, so every flavour of each fill cell is offered.
+# Fill for the route
+# Fill goes back in before the route, since the edits removed it. Rows hold
+# all three threshold flavours, and a gap takes a filler of its neighbours'
+# implant, so every flavour of each fill cell is offered. flow/eco_route.tcl
+# routes the result in sessions of its own.
 remove_fillers
 filler_placement [concat {*}[lmap cell $fill_cells {
   lmap tag $vt_tags { regsub {_L$} $cell _$tag }
 }]]
 global_connect
 check_supplies
-
-# Detailed routing a step at a time
-# With routed nets in the block, detailed_route sweeps the whole block in
-# each of its first three iterations (16 minutes each here) and never rips
-# up a kept net in them, so a kept wire beside an edit costs two sweeps that
-# change nothing. The step commands, which the router keeps for its own
-# development and leaves out of its help, run one such sweep in rip-up mode
-# 3, which routes the open nets around the kept ones. The later steps follow
-# the router's own schedule from its fourth iteration in mode 0, which rips
-# up only around violations, kept nets included. The costs are the router's
-# defaults (8 for a route shape, 32 for a marker) and their multiples.
-proc eco_route {} {
-  global build name
-  detailed_route -single_step_dr -output_drc $build/reports/${name}_drc.rpt -verbose 1
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
-  foreach {drc_cost marker_cost fixed_cost} {8 32 16 16 32 32 32 32 80} {
-    foreach offset {0 -1 -2 -3 -4 -5 -6} {
-      if {[drt::detailed_route_num_drvs] == 0} break
-      drt::step_dr 7 $offset 8 $drc_cost $marker_cost $fixed_cost 0.95 0 0
-    }
-  }
-  set violations [drt::detailed_route_num_drvs]
-  drt::step_end
-  return $violations
-}
-
-# Pins without an access point
-# On the release build the router stopped 17 minutes in with DRT-1231 on
-# the scan enable pins of two flops whose nets no round had changed, next
-# to cells that the last round placed. The router keeps the database
-# unchanged until its last step, so the stage takes the wires off the nets
-# of the pins that it names and starts the route again, at most three runs
-# in all, and fails on any other error.
-set attempt 0
-while 1 {
-  incr attempt
-  utl::teeStringBegin
-  set failed [catch {eco_route} result]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {![llength $pins] || $attempt >= 3} { stage_error "ECO route: $result" }
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} { stage_error "ECO route: no instance for $pin" }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { stage_error "ECO route: no net on $pin" }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    puts "ECO: [$net getName] unrouted for $pin, which has no access point"
-  }
-}
-set violations $result
-puts "ECO: $violations routing violations after $attempt routing runs"
-if {$violations} { stage_error "$violations routing violations left after the ECO route" }
-check_antennas -report_file $build/reports/${name}_antennas.rpt
-odb::dbProperty_destroy [odb::dbBoolProperty_find $block eco_edited]
-
 save_stage $name
+
