@@ -4,16 +4,16 @@ arabis_rng,bench_record_latency_cycles,36
 arabis_rng,bench_subcarriers_per_cycle,1
 arabis_rng,bench_traffic_end_ns,11398.8
 arabis_rng,bench_traffic_start_ns,1159.7
-arabis_rng,cell_area_um2,14794.3
+arabis_rng,cell_area_um2,14771.6
 arabis_rng,core_area_um2,38071.4
 arabis_rng,die_area_um2,39272.8
 arabis_rng,excepted_endpoints,242
 arabis_rng,exceptions,17
-arabis_rng,hold_slack_ns,0.007399
+arabis_rng,hold_slack_ns,0.006422
 arabis_rng,max_delays_ns,14.4444
 arabis_rng,period_ns,0.888888
-arabis_rng,power_mw,53.5884
-arabis_rng,setup_slack_ns,0.034306
+arabis_rng,power_mw,53.477
+arabis_rng,setup_slack_ns,0.028157
 arabis_rng,synth_cells,107365
 arabis_rng,timed_endpoints,49538
-arabis_rng,wire_length_um,500999
+arabis_rng,wire_length_um,499173
