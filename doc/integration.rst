@@ -8,10 +8,10 @@ with the APB fabric to the north. These notes give what the chip needs to
 place, power, clock and time it. The function and the port behaviour are in
 the block specification and the interface description.
 
-Every figure comes from run trial-11 unless a sentence says otherwise. That
-run is signed off (SIGNOFF PASS at commit 3a16062, see the README), and its
-hand-off set was written by ``make handoff`` with the view script of commit
-7309f34. The SRAM views are typical only, so every figure on an SRAM path, on
+Every figure comes from run rel-1, the release build of version 1.0, unless
+a sentence says otherwise. That run is signed off under the release bars
+(SIGNOFF PASS at commit 94b730b, see the README), and its hand-off set was
+written by ``make handoff`` from the same database. The SRAM views are typical only, so every figure on an SRAM path, on
 power and on IR drop is an estimate.
 
 
@@ -43,7 +43,7 @@ set.
        obstructions
      -
    * - ``arabis_rng.v``
-     - routed netlist, including 159,284 fill, tap and decap cells
+     - routed netlist, including 159,221 fill, tap and decap cells
      -
    * - ``arabis_rng.spef``
      - parasitics of every routed net, from the kit's extraction rules
@@ -78,7 +78,8 @@ clock pins that the chip sees. The ports on ``clk_quarter`` (the west inputs,
 the east outputs and ``tap_ready``) carry their setup, hold and
 clock-to-output arcs on ``clk_root``, as do the eight ``scan_out`` bits whose
 last flop is on a divided clock. Each arc counts from the ``clk_root`` edge
-at the pin, through the divider and the quarter tree. At SS, for example,
+at the pin, through the divider and the quarter tree. At SS on the trial-11
+models, for example,
 ``in_i[17]`` has a setup of -97.3 ps and a hold of 134.5 ps, and
 ``rec_valid`` a clock-to-output delay of 759.8 ps with no load beyond its own
 net (2.7 fF). A chip that uses the models must time these ports as four-cycle
@@ -90,8 +91,8 @@ setup and hold of seven quarter-rate inputs and the clock-to-output delay of
 six outputs (40 values) with ``report_checks`` on the netlist and the SPEF,
 with the derate and uncertainty taken out, and they agree within 0.01 ps.
 
-Each model has arcs on 441 of its 473 pins. The other 32 are ``clk_root``,
-``pclk``, ``VDD`` and ``VSS``, the scan pins that ``func`` holds by case
+On the trial-10 views each model had arcs on 441 of its 473 pins. The other
+32 were ``clk_root``, ``pclk``, ``VDD`` and ``VSS``, the scan pins that ``func`` holds by case
 analysis or leaves unused (``scan_clk``, ``scan_mode``, ``scan_en``,
 ``scan_in[15:0]``), five inputs that nothing loads (``apb_penable``,
 ``apb_paddr[1:0]``, ``in_index[1:0]``) and the four ``tap_data`` bits that
@@ -110,9 +111,9 @@ The hand-off set of trial-10 was written before the models took the divided
 clocks to ``clk_root`` and before the abstract opened M8 and M9. The figures
 in this section and in Routing over the block were first read on views
 written again from the trial-10 database with the current script. The
-trial-11 set was written with that script, and both of its models have arcs
-on 443 of their 473 pins. The two pins more than on trial-10 were not
-traced.
+trial-11 and rel-1 sets were written with that script, and both models of
+each have arcs on 443 of their 473 pins. The two pins more than on trial-10
+were not traced.
 
 
 Outline and placement
@@ -136,10 +137,10 @@ The block is placed in R0, with the FFT to its west, the MAC to its east and
 the APB fabric to its north, because every interface sits on the edge that
 faces its neighbour. We suggest a halo of 2 um around the block, as the
 block keeps around its own SRAMs, so that chip cells leave room to reach the
-pins. Note that the
-``clk_root`` pin shape of trial-11 reaches 0.25 um below the south edge of
-the die. The pin script now places it inside the die: the release build
-(run rel-1) has it on M5 from y 0 to 0.5 um at x 140.13 um.
+pins. The
+``clk_root`` pin lies inside the die, on M5 from y 0 to 0.5 um at x
+140.13 um. (The pin shape of the earlier run trial-11 reached 0.25 um below
+the south edge.)
 
 The specification derives the outline from the frozen netlist.
 
@@ -188,8 +189,8 @@ block's lower left corner.
 Routing over the block
 ======================
 
-Inside the block, signals route on M2 to M7. M7 carries only 1,031 um of the
-500,999 um of signal wire. M1 holds the cell rails, and M5 to M9 carry the
+Inside the block, signals route on M2 to M7. M7 carries only 495 um of the
+499,173 um of signal wire. M1 holds the cell rails, and M5 to M9 carry the
 power grid. M8 and M9 hold nothing but the grid's straps, which are also the
 supply pins. Between their VDD and VSS strap pairs, M8 and M9 leave channels
 of 16.8 um every 21.6 um.
@@ -201,10 +202,12 @@ straps and cannot drop a via to M7. The views script takes this from the
 database. It collects every shape above M7 (supply wires and vias, signal
 wires and cells) and obstructs each one that no pin of the abstract
 contains. In trial-10 all 586 such shapes, the 40 straps and the M8 and M9
-metal of the 182 V7 and 182 V8 arrays on them, lie inside the straps.
+metal of the 182 V7 and 182 V8 arrays on them, lie inside the straps. The
+views script of rel-1 printed the same count: 586 shapes above M7 lie inside
+pins, 0 are obstructed.
 
 The M8 straps cover 6,181 um2 and the M9 straps 5,740 um2 of the die's
-39,273 um2, so 84% of M8 and 85% of M9 are open above the block. We read the GDS
+39,273 um2, so 84% of M8 and 85% of M9 are open above the block. We read the trial-10 GDS
 with KLayout and found every one of its 378 M8 and 208 M9 shapes inside the
 supply pin rectangles of the abstract.
 
@@ -244,10 +247,10 @@ Below them the grid has M7 straps at the same pitch, M6 and M5 straps every
 5.4 um, and M1 and M2 rails on the cell rows. The specification sizes each
 level.
 
-The block draws 53.6 mW on the workload run of the block testbench, about
-76.6 mA at 0.7 V (an estimate, with the SRAM power taken from the
+The block draws 53.5 mW on the workload run of the block testbench, about
+76.4 mA at 0.7 V (an estimate, with the SRAM power taken from the
 specification). The sign-off IR analysis feeds the block at its M9 straps
-and finds a worst static drop of 8.36 mV on VDD and 8.30 mV on VSS, 1.19% of
+and finds a worst static drop of 8.35 mV on VDD and 8.29 mV on VSS, 1.19% of
 0.7 V. The limit is 3% per rail (21 mV) from the chip's supply to any cell,
 and the drops of the chip's grid and the block's grid add. The chip's grid
 may therefore drop at most 12.6 mV (1.81%) up to the block's M9 straps, on
@@ -294,7 +297,7 @@ FFT and the MAC, and the FFT and the MAC must divide their own
 ``qphase_in``, a ``clk_root`` strobe from the FFT that is high in the root
 cycle ending with the FFT's ``clk_quarter`` rising edge, so our quarter
 edges fall on the FFT's after every reset. The generator samples
-``qphase_in`` on its early tap, about 270 ps before the root registers, so
+``qphase_in`` on its early tap, about 275 ps before the root registers, so
 the strobe has that much less setup time and that much more hold time than
 at a root register. Its budget of 0.30 ns, counted from the root register
 mean like every other budget, is met at every corner with that offset.
@@ -310,17 +313,17 @@ from the block's clock pin:
      - SS
      - FF
    * - ``clk_root`` registers
-     - 315.3 (333.3)
-     - 189.3 (202.6)
+     - 317.6 (336.9)
+     - 191.5 (206.3)
    * - ``clk_half``
-     - 327.8 (341.5)
-     - 196.1 (211.4)
+     - 327.8 (342.2)
+     - 196.6 (209.9)
    * - ``clk_quarter``
-     - 333.8 (369.1)
-     - 209.5 (241.3)
+     - 336.1 (369.7)
+     - 211.3 (243.0)
    * - ``pclk``
-     - 306.3 (307.3)
-     - 184.1 (184.9)
+     - 310.4 (311.6)
+     - 185.5 (186.7)
 
 In ``shift`` the scan clock reaches every tree through its mux, and the half
 and quarter trees through a short buffer chain (``clock_delay``) that stands
@@ -338,8 +341,8 @@ registers, not from the clock pin. The SDCs carry that convention as a
 reference pin, the register clock pin nearest the mean (for example
 ``u_ingress.held_slot[0]_reg/CLK`` for ``clk_quarter``). A west input with
 its 1.6 ns budget must therefore be valid at the pin 1.6 ns after
-``clk_quarter`` reaches our registers, which is about 1.93 ns after the
-``clk_root`` edge at our clock pin at SS (333.8 ps plus 1.6 ns). An FFT whose
+``clk_quarter`` reaches our registers, which is about 1.94 ns after the
+``clk_root`` edge at our clock pin at SS (336.1 ps plus 1.6 ns). An FFT whose
 quarter registers are clocked earlier than ours gains the difference.
 
 The budgets of the ports in ``func`` are in the interface description and
@@ -349,8 +352,8 @@ Besides the port budgets, the SDCs bound ``rst_n`` by one ``clk_quarter``
 period, ``presetn`` by one ``pclk`` period, ``scan_out`` in ``func`` by one
 root period, and the APB crossing by one ``clk_quarter`` period in each
 direction, each with its reason. The block meets setup and hold in both modes
-at SS, TT and FF under the sign-off timing run of trial-11, with +34.3 ps of
-setup slack in ``func`` at SS and +7.40 ps of hold slack at FF.
+at SS, TT and FF under the sign-off timing run of rel-1, with +28.2 ps of
+setup slack in ``func`` at SS and +6.42 ps of hold slack at FF.
 
 
 Resets

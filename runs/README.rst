@@ -188,13 +188,13 @@ ran on; the records beside this file give the cause and the fix.
      - 0 after detailed routing and after the ECO routing
      - trial11.rst
    * - rel-1
-     - 1a63e3f through detailed routing, 103a4dc for the ECO stage (release build from a fresh clone)
-     - synthesis to detailed routing; ECO route stopped (DRT-1231), then started again; no verdict
-     - 107,377 (synthesis)
-     - 21,418 (56%) at global route
-     - +8.3 at global route
+     - 1a63e3f through detailed routing, c6f41a8 for the ECO stage and after it (release build from a fresh clone), 94b730b for the release run
+     - synthesis to detailed routing; ECO rounds (4 hold and 3 slew buffers, 49 nets routed in a second route session after DRT-1231), 10_final, ``signoff run --record``, then ``make signoff SIGNOFF_ARGS=--release``: SIGNOFF PASS, 29 passed
+     - 107,377 (synthesis report), 115,728 cells other than fill, tap and decap
+     - 21,418 (56%) at global route; 14,771.6 standard cells (sign-off figure)
+     - +8.3 at global route; sign-off setup met at SS, TT and FF in both modes (+28.2 func SS)
      - 0.0
-     - +10.1 at FF at global route
+     - sign-off: met in both modes at every corner (worst +6.42, FF)
      - none
-     - 0 after detailed routing; ECO route not finished
+     - 0 after detailed routing and after the ECO routing
      - release_1_0.rst

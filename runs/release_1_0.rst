@@ -176,3 +176,189 @@ against 15:01, each at 8 threads; nothing else ran on this machine during
 them. This machine, which replaced trial-11's, takes about 1.5 to 2 times as
 long for the same step, and the 108.5-minute detailed route of the first
 attempt (against about 65 on trial-11) is in line with that.
+
+Sign-off and release run
+------------------------
+
+The same ``make`` went on from the routed ECO database to ``10_final``,
+the views and the sign-off command, which stopped at once:
+
+::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A release run compares its figures with runs/signoff.csv, so it cannot
+write them too. The own checks of that ``make`` all passed (clock report
+40 of 40, SLVT share, utilization, scan shift 16 of 16, divider edges 12 of
+12, four-state reset 15 of 15). On the same clone and database,
+``signoff run signoff/arabis_rng.toml -j 8 --record`` then ran whole in
+39.4 minutes and wrote the figures:
+
+::
+
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS arabis_rng: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The file was committed as 94b730b, the clone brought to it with
+``git pull`` (no stage's stamp changed), and the release run made with
+``make signoff SIGNOFF_ARGS=--release THREADS=8 SIGNOFF_JOBS=8``:
+
+::
+
+    PASS  slack        45 of 45 items passed, 783 s
+    PASS  clocks       16 of 16 items passed, 1687 s
+    PASS  routing      5 of 5 items passed, 2190 s
+    PASS  drc          3 of 3 items passed, 2259 s
+    PASS  mutants      2 of 2 items passed, 2352 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS arabis_rng: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures of the release run, from its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel-1
+     - trial-11
+   * - Setup, ``func`` at SS
+     - +28.2 ps (``angle[11]_reg`` to ``cos_plus_sin[10]_reg``, lane 0)
+     - +34.3 ps
+   * - Hold, worst
+     - +6.42 ps at FF (``search_record[58]_reg`` to ``rec_data[58]_reg``)
+     - +7.40 ps at FF
+   * - Clock slew at TT
+     - 38.7 ps, 0 of 11,908 pins over 60 ps
+     - 33.6 ps
+   * - Worst data slew
+     - 0.266 ns at SS (limit 0.32)
+     - 0.290 ns
+   * - Static IR drop
+     - 1.19% (8.35 mV on VDD)
+     - 1.19% (8.36 mV)
+   * - Power
+     - 53.5 mW
+     - 53.6 mW
+   * - Wire
+     - 499,173 um, 1,070,461 vias, 495 um on M7
+     - 500,999 um
+   * - Standard cell area
+     - 14,771.6 um2
+     - 14,794.3 um2
+   * - DRC
+     - 0 violations on 87 of 435 windows; 34,229 markers in 18 stock
+       rules, not judged
+     - 33,791 markers in 17 stock rules
+   * - Coverage, mutants
+     - 97.4% lines, 96.9% branches; 29 of 30 and 18 of 20
+     - the same
+   * - ``rtl`` check
+     - 10,930 of 11,983 registers proved; 1,053 of 36,779 compare points
+       on random runs
+     - 10,928 of 11,983; 1,055
+
+The own checks on the same database:
+
+::
+
+    divider_edges: 12 passed, 0 failed
+    reset_xcheck: 15 passed, 0 failed
+    clock_report: 40 passed, 0 failed (10_final.odb)
+    slvt_share: 1 passed, 0 failed (10_final.odb)
+    utilization: 1 passed, 0 failed (4_place_global.odb)
+    scan_shift: 16 passed, 0 failed
+
+One-corner timing sessions on ``10_final`` with its SPEF, in the way of
+the ECO rounds, read +28.2 ps setup and +25.3 ps hold in ``func`` at SS,
++6.4 ps hold in ``func`` at FF and +15.3 ps hold in ``shift`` at SS, where
+the finish stage's two-corner summary shows -23.5 ps setup and -62.8 ps
+hold.
+
+Hand-off set
+============
+
+``make handoff RUN=rel-1 THREADS=8`` on the release clone wrote the set
+from the signed-off ``10_final`` after the release run, in about 11
+minutes, with the views that the release run had written (``abstract:
+586 shapes above M7 lie inside pins, 0 are obstructed``):
+
+::
+
+    clock_report: 40 passed, 0 failed (10_final.odb)
+    handoff: 18 files listed, 0 missing or empty
+    handoff: build/arabis_rng/handoff/MANIFEST written for run rel-1
+
+The MANIFEST names commit 94b730b and database ``10_final``. Both timing
+models carry arcs on 443 of their 473 pins (counted in the Liberty files).
+The set stays out of the repository. Excerpts of its clock tables follow,
+in ps from the clock port, without the OCV derate.
+
+Insertion delay
+---------------
+
+::
+
+    # func mode, SS
+    tree       sinks  earliest      mean    latest  spread
+    root        5695     282.3     317.6     336.9    54.6
+    half         406     307.5     327.8     342.2    34.8
+    quarter     5724     322.4     336.1     369.7    47.3
+    generator      5      42.8      43.0      43.3     0.5
+    apb           87     288.3     310.4     311.6    23.3
+
+    # func mode, FF
+    root        5695     172.1     191.5     206.3    34.2
+    half         406     186.1     196.6     209.9    23.8
+    quarter     5724     200.0     211.3     243.0    43.0
+    apb           87     172.1     185.5     186.7    14.6
+
+    # shift mode, SS
+    root        5695     278.1     313.4     332.7    54.6
+    half         406     300.5     320.9     335.3    34.8
+    quarter     5724     314.6     328.2     361.8    47.3
+
+    # shift mode, FF
+    root        5695     169.6     188.9     203.8    34.2
+    half         406     181.7     192.1     205.5    23.8
+    quarter     5724     195.0     206.3     238.0    43.0
+
+Crossing skew
+-------------
+
+The worst pair of each direction, out of 3,092 pairs a table:
+
+::
+
+    # func mode, SS
+    from     to          launch   capture    skew  launch register               capture register
+    quarter  root         358.1     305.4    52.7  threshold[11]_reg             u_detector.threshold_sample[11]_reg
+    root     quarter      316.9     349.7    32.8  u_egress.held_record[62]_reg  rec_data[62]_reg
+    half     root         339.5     314.6    24.9  u_store.old_word[62]_reg      read_data[62]_reg
+    root     half         315.1     338.8    23.7  read_word[0]_reg              u_store.request_word[0]_reg
+
+    # shift mode, SS
+    quarter  root         350.2     301.2    49.0  threshold[11]_reg             u_detector.threshold_sample[11]_reg
+    root     half         310.9     331.9    21.0  read_word[0]_reg              u_store.request_word[0]_reg
+
+    # func mode, FF
+    quarter  root         240.3     190.9    49.4  probe_count[2]_reg            u_rotator.probe_total[2]_reg
+
+    # shift mode, FF
+    quarter  root         235.2     188.2    47.0  probe_count[1]_reg            u_rotator.probe_total[1]_reg
+
+Not checked
+===========
+
+- The set in a chip-level run, and the SDCs read back into a fresh timer
+  on this set (done on the trial-10 set only).
+- Whether a second release build from synthesis gives the same database;
+  rel-1's stages up to detailed routing ran once, at 1a63e3f.
+- Why the router took the two routed scan enable nets into windows whose
+  edges cross their pins (DRT-1231).
+
+Continuous integration
+======================
+
+``.ci/run`` with an empty HOME on a fresh clone at 94b730b, at THREADS=6
+and SIGNOFF_JOBS=6, printed ``6 passed, 0 failed`` in 30.2 minutes (1,809
+seconds), beside the hand-off target's first minutes.
