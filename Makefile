@@ -162,3 +162,4 @@ $(B)/views/%.done: $(B)/stamps/views_%
 	VIEW=$* VIEW_STAGE=$(VIEW_STAGE) openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl 2>&1 | tee $(B)/logs/views_$*.log
 	@touch $@
 include mk/handoff.mk
+include mk/revision_1_1.mk

@@ -271,8 +271,9 @@ Registers
    * - ``0x000``
      - ``ID``
      - RO, ``pclk``
-     - ``0x41524E01``
-     - block identifier and version
+     - ``0x41524E02``
+     - bits 31:8 block identifier ``0x41524E`` ("ARN"), bits 7:0 revision
+       (1 for version 1.0, 2 for revision 1.1)
    * - ``0x004``
      - ``DSP_STATUS``
      - RO, ``pclk``
@@ -298,20 +299,21 @@ Registers
        (0 idle, 1 averaging, 2 searching), bits 8:4 probes in the list
    * - ``0x01C``
      - ``BUSY_COUNT``
-     - RO
+     - RC
      - 0
-     - probe slots not stored because the store was searching, 16 bits,
-       saturating
+     - probe slots not stored because the store was searching, bits 15:0,
+       saturating at ``0xFFFF``
    * - ``0x020``
      - ``FULL_COUNT``
-     - RO
+     - RC
      - 0
-     - probe slots not stored because the list or the space was full
+     - probe slots not stored because the list or the space was full, bits
+       15:0, saturating
    * - ``0x024``
      - ``ABORT_COUNT``
-     - RO
+     - RC
      - 0
-     - stored probes discarded at ``in_map_start``
+     - stored probes discarded at ``in_map_start``, bits 15:0, saturating
    * - ``0x100`` to ``0x1FC``
      - ``NEXT_TABLE[0..63]``
      - RW
@@ -327,6 +329,13 @@ Registers
      - RW
      - not reset
      - latest result of modem ``m`` at ``0x800 + 4m``
+
+RC registers are read and cleared. A write to one clears it, whatever the
+data, and ends without ``apb_pslverr``. The clear takes effect on the DSP
+side before the access ends, so a read that follows returns only the events
+counted after the clear. Bits 31:16 of a counter read 0. Up to version 1.0
+the three counters were read-only, a write to them ended with
+``apb_pslverr``, and ``ID`` read ``0x41524E01``.
 
 Table words, records, results and taps have the formats given in the block
 specification.
@@ -361,6 +370,19 @@ Where requests meet
        cycle
      - The detection record goes out and the search record waits for the next
        free cycle.
+   * - A write to ``BUSY_COUNT``, ``FULL_COUNT`` or ``ABORT_COUNT`` takes
+       effect in the same ``clk_quarter`` cycle as an event that the counter
+       counts
+     - The event is kept. After the clear, ``BUSY_COUNT`` and ``FULL_COUNT``
+       read 1, and ``ABORT_COUNT`` reads the number of probes discarded in
+       that cycle. An event in the cycle before the clear is cleared, and one
+       in the cycle after it counts from the cleared value.
+   * - A write to a counter while the DSP domains are in reset, or with
+       ``rst_n`` asserting during it
+     - As for any other write to the DSP domains. It is refused with
+       ``apb_pslverr`` while ``DSP_STATUS`` shows the reset, and one in
+       flight when ``rst_n`` asserts ends with ``apb_pslverr`` unless its
+       answer came back first. The reset clears the counters in either case.
    * - ``presetn`` asserts during an access
      - The access is dropped. A write that had already crossed may or may not
        take effect.

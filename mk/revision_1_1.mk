@@ -1,0 +1,114 @@
+# Revision 1.1: counter clear, a functional ECO on the version 1.0 database
+# The patch in eco/1_1 is applied to a copy of the frozen sources in the
+# revision's build folder, which is synthesized and patched into version
+# 1.0's finished database. Nothing here writes into $(B).
+
+REVISION := arabis_rng_1_1
+R := build/$(REVISION)
+R_PATCH := eco/1_1/counter_clear.patch
+R_SRC := $(R)/src
+R_VERILOG := $(addprefix $(R_SRC)/,$(VERILOG_FILES))
+R_CONFIG := signoff/$(REVISION).toml
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
+  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(LIB_DIR)/$(macro).lib)
+
+.PHONY: revision-1-1 eco-1-1 views-1-1 handoff-1-1 own-checks-1-1 signoff-1-1
+
+revision-1-1: $(R)/10_final.odb
+eco-1-1: $(R)/10_final.odb
+
+# Files that a stage writes beside its main output
+$(B)/10_final.v: $(B)/10_final.odb
+$(B)/objects/1_synth_generic.json $(B)/objects/1_synth_flop_names.tsv: $(B)/1_synth.v
+$(R)/objects/1_synth_generic.json $(R)/objects/1_synth_flop_names.tsv: $(R)/1_synth.v
+$(R_VERILOG): $(R_SRC)/design.json
+
+# Patched sources
+# design.json of the copy names the copy's files, so that the sign-off
+# configuration of the revision reads the patched RTL, model and bench.
+$(R)/stamps/src: $(R_PATCH) $(shell find rtl model tb -type f) design.json FORCE
+	$(stamp)
+$(R_SRC)/design.json: $(R)/stamps/src
+	rm -rf $(R_SRC)
+	mkdir -p $(R_SRC)
+	cp -r rtl model tb design.json $(R_SRC)/
+	patch -s -p1 -d $(R_SRC) --no-backup-if-mismatch < $(R_PATCH)
+	$(PYTHON) scripts/relocate_design.py $(R_SRC)/design.json $(R_SRC)
+
+$(R)/stamps/synth: $(R_SRC)/design.json $(R_VERILOG) flow/synth.tcl scripts/flop_names.py $(SETUP) FORCE
+	$(stamp)
+$(R)/1_synth.v: $(R)/stamps/synth
+	@mkdir -p $(R)/logs
+	BUILD_DIR=$(R) VERILOG_FILES="$(R_VERILOG)" $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(R)/logs/1_synth.log
+	@test -s $@
+
+# Functional patch on the finished version 1.0 database
+$(R)/stamps/patch: $(B)/10_final.odb $(B)/10_final.v $(B)/objects/1_synth_generic.json \
+    $(B)/objects/1_synth_flop_names.tsv $(R)/1_synth.v $(R)/objects/1_synth_generic.json \
+    $(R)/objects/1_synth_flop_names.tsv flow/eco_patch.py flow/eco_functional.tcl $(COMMON) FORCE
+	$(stamp)
+$(R)/9_patch.odb: $(R)/stamps/patch
+	@mkdir -p $(R)/objects $(R)/reports $(R)/logs
+	$(PYTHON) flow/eco_patch.py --routed $(B)/10_final.v --synthesized $(R)/1_synth.v \
+	  --generic-routed $(B)/objects/1_synth_generic.json --names-routed $(B)/objects/1_synth_flop_names.tsv \
+	  --generic-synthesized $(R)/objects/1_synth_generic.json --names-synthesized $(R)/objects/1_synth_flop_names.tsv \
+	  --liberty $(SLOW_LIBERTY) --tcl $(R)/objects/eco_patch.tcl --report $(R)/reports/eco_patch.json \
+	  2>&1 | tee $(R)/logs/9_patch_netlist.log
+	BUILD_DIR=$(R) ECO_START=$(B)/10_final.odb ECO_PATCH=$(R)/objects/eco_patch.tcl ECO_OUT=9_patch \
+	  $(OPENROAD) flow/eco_functional.tcl 2>&1 | tee $(R)/logs/9_patch.log
+	@test -s $@
+
+# Repair rounds and route, as for version 1.0's ECO stage
+$(R)/stamps/eco: $(R)/9_patch.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/$(DESIGN)/eco.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(R)/9_eco.odb: $(R)/stamps/eco
+	BUILD_DIR=$(R) EXTRACT_IN=9_patch EXTRACT_OUT=9_eco_fast $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_eco_fast_extract.log
+	BUILD_DIR=$(R) FLOW_CORNERS=fast ECO_IN=9_patch ECO_OUT=9_eco_fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_eco_fast.log
+	BUILD_DIR=$(R) EXTRACT_IN=9_eco_fast EXTRACT_OUT=9_eco_shift $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_eco_shift_extract.log
+	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_SDC=constraints/shift.sdc ECO_IN=9_eco_fast ECO_OUT=9_eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_eco_shift.log
+	BUILD_DIR=$(R) EXTRACT_IN=9_eco_shift EXTRACT_OUT=9_eco_edited $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_eco_edited_extract.log
+	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_ROUTE=1 ECO_IN=9_eco_shift ECO_OUT=9_eco_edited $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_eco.log
+	for run in 1 2 3; do \
+	  rc=0; \
+	  BUILD_DIR=$(R) ECO_ROUTE_IN=9_eco_edited ECO_OUT=9_eco ECO_ROUTE_RUN=$$run $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(R)/logs/9_eco_route_$$run.log || rc=$$?; \
+	  if [ $$rc -eq 0 ]; then break; fi; \
+	  if [ $$rc -ne 3 ]; then exit $$rc; fi; \
+	done
+	@test -s $@
+
+$(R)/stamps/final: $(R)/9_eco.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(R)/10_final.odb: $(R)/stamps/final
+	BUILD_DIR=$(R) FINISH_IN=9_eco FINISH_OUT=10_final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(R)/logs/10_final.log
+	@test -s $@
+
+# Hand-off views of the revision, one session each
+views-1-1: $(foreach view,$(VIEWS),$(R)/views/$(view).done)
+.PRECIOUS: $(R)/stamps/views_%
+$(R)/stamps/views_%: $(R)/10_final.odb flow/views.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(R)/views/%.done: $(R)/stamps/views_%
+	@mkdir -p $(@D)
+	BUILD_DIR=$(R) VIEW=$* VIEW_STAGE=10_final openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl 2>&1 | tee $(R)/logs/views_$*.log
+	@touch $@
+
+# Own checks on the revision's database and sources
+own-checks-1-1: $(R)/10_final.odb
+	status=0; \
+	CLOCK_RESET=$(R_SRC)/rtl/clock_reset.sv bash scripts/divider_edges.sh || status=1; \
+	RTL_DIR=$(R_SRC)/rtl bash scripts/reset_xcheck.sh || status=1; \
+	BUILD_DIR=$(R) DATABASE=$(R)/10_final.odb $(OPENROAD) scripts/clock_report.tcl || status=1; \
+	BUILD_DIR=$(R) DATABASE=$(R)/10_final.odb $(OPENROAD) scripts/slvt_share.tcl || status=1; \
+	BUILD_DIR=$(R) DATABASE=$(R)/10_final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
+	BUILD_DIR=$(R) NETLIST=$(R)/10_final.v SCAN_CHAINS=$(B)/scan_chains.txt bash scripts/scan_shift.sh || status=1; \
+	exit $$status
+
+# The revision alone, from an existing version 1.0 database
+signoff-1-1: $(R)/10_final.odb
+	$(MAKE) views-1-1
+	status=0; \
+	signoff run $(R_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(REVISION) || status=1; \
+	$(MAKE) -k own-checks-1-1 || status=1; \
+	exit $$status
