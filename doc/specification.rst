@@ -292,6 +292,14 @@ complete is discarded and counted in ``ABORT_COUNT``. This covers a window cut
 off by the end of the MAP or by a table swap. Discarded probes keep their
 space until the store is idle again and are not searched.
 
+The three counters saturate at ``0xFFFF``. From revision 1.1 software clears
+one by writing to it, so that it can count over a measurement interval
+without a reset. The APB side raises the counter's clear for the one
+``clk_quarter`` cycle in which it decodes the write, and the counter then
+takes the events of that cycle alone, so an event that meets the clear is
+counted once and never lost. For example, ``ABORT_COUNT`` reads 3 after a
+clear that meets an ``in_map_start`` discarding three probes.
+
 When the state is averaging and every stored probe is complete or discarded,
 the state becomes searching and ingress signals the rotator bank. At a group
 with ``in_map_start`` the discards come first, then this test, and then the
@@ -1304,6 +1312,10 @@ domain once per quarter cycle, in the root cycle with ``phase == 0``.
    * - ``busy_count``, ``full_count``, ``abort_count``
      - 16 each
      - counters from ingress, saturating
+   * - ``busy_clear``, ``full_clear``, ``abort_clear``
+     - 1 each
+     - clear of one counter, high for the decode cycle of a write to it
+       (revision 1.1)
    * - ``result_request``, ``result_write``, ``result_modem``, ``result_wdata``
      - 1, 1, 9, 32
      - one result access, held until ``result_done``

@@ -54,11 +54,13 @@ ci:
 	bash scripts/ci.sh
 
 # The whole sign-off run on a clean build
-# The command's verdict and the project's own checks are both reported, and
-# the target fails when either fails.
+# Version 1.0 and then revision 1.1, its ECO on the version 1.0 database.
+# Each configuration's verdict and the project's own checks on each database
+# are reported, and the target fails when any fails.
 signoff: $(B)/10_final.odb
 	$(MAKE) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/arabis_rng || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-1-1 || status=1; \
 	exit $$status
