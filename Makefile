@@ -141,6 +141,26 @@ $(B)/%.png: $(B)/%.odb flow/layout_image.tcl flow/layout_image.py
 	IMAGE_DB=$< IMAGE_BOXES=$(B)/$*.boxes $(OPENROAD) flow/layout_image.tcl > $(B)/logs/$*.image.log 2>&1
 	$(PYTHON_EXE) flow/layout_image.py $(B)/$*.boxes $@ 1000
 
+# Timing of a finished database, one mode and one corner a session
+# The finish stage's summary loads both corners at once and mixes the
+# divided clocks' latencies across them, so it is not the figure to quote.
+# TIMING_STAGE and BUILD_DIR name any finished database with its SPEF. The
+# runs have no prerequisite on the database, so they never rebuild a stage.
+TIMING_STAGE ?= 10_final
+TIMING_DIR := $(B)/reports/timing_report
+TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,timing-report-$(mode)-$(corner)))
+.PHONY: timing-report $(TIMING_RUNS)
+timing-report: $(TIMING_RUNS)
+	{ printf '%-10s %-6s %-6s %9s %9s\n' stage mode corner "setup ps" "hold ps"; \
+	  cat $(foreach run,$(TIMING_RUNS),$(TIMING_DIR)/$(TIMING_STAGE)_$(subst -,_,$(run:timing-report-%=%)).slack.txt); \
+	} | tee $(TIMING_DIR)/$(TIMING_STAGE).slack.rpt
+$(TIMING_RUNS): timing-report-%:
+	@mkdir -p $(TIMING_DIR)
+	rm -f $(TIMING_DIR)/$(TIMING_STAGE)_$(subst -,_,$*).slack.txt
+	TIMING_MODE=$(word 1,$(subst -, ,$*)) FLOW_CORNERS=$(word 2,$(subst -, ,$*)) TIMING_STAGE=$(TIMING_STAGE) \
+	  TIMING_DIR=$(TIMING_DIR) $(OPENROAD) flow/timing_report.tcl 2>&1 | tee $(TIMING_DIR)/$(TIMING_STAGE)_$(subst -,_,$*).log
+	@test -s $(TIMING_DIR)/$(TIMING_STAGE)_$(subst -,_,$*).slack.txt
+
 FORCE:
 
 clean:
