@@ -197,4 +197,4 @@ ran on; the records beside this file give the cause and the fix.
      - sign-off: met in both modes at every corner (worst +6.42, FF)
      - none
      - 0 after detailed routing and after the ECO routing
-     - release_1_0.rst
+     - release_1_0.rst, two_corner_summary.rst

@@ -268,11 +268,13 @@ The own checks on the same database:
     utilization: 1 passed, 0 failed (4_place_global.odb)
     scan_shift: 16 passed, 0 failed
 
-One-corner timing sessions on ``10_final`` with its SPEF, in the way of
-the ECO rounds, read +28.2 ps setup and +25.3 ps hold in ``func`` at SS,
-+6.4 ps hold in ``func`` at FF and +15.3 ps hold in ``shift`` at SS, where
-the finish stage's two-corner summary shows -23.5 ps setup and -62.8 ps
-hold.
+The timing report step (``make -j2 timing-report``), which reads
+``10_final`` and its SPEF one mode and corner a session, gives +28.16 ps
+setup and +25.35 ps hold in ``func`` at SS, +6.42 ps hold in ``func`` at
+FF, and +15.28 and +8.19 ps hold in ``shift`` at SS and FF. The finish
+stage's own summary loads both corners in one session and shows -23.5 ps
+setup and -62.8 ps hold, which are not figures of this database
+(runs/two_corner_summary.rst).
 
 Hand-off set
 ============

@@ -109,9 +109,14 @@ Known limits of the release:
   open; in rel-1 that cost one extra run of 30 minutes, and why the router
   took those two routed nets into its windows was not found.
 - The finish stage's own summary reads both corners in one session and
-  shows -23.5 ps setup and -62.8 ps hold on rel-1, where the one-corner
-  sign-off timing reads +28.2 and +6.42 ps. Only the sign-off figures
-  stand; the summary is not a measure.
+  shows -23.5 ps setup and -62.8 ps hold on rel-1, because the timer then
+  gives the divided clocks the slow corner's late and the fast corner's
+  early source latency at both corners. The figures to quote come from
+  `make -j2 timing-report THREADS=4`, which times the finished database one
+  mode and corner a session and writes
+  `build/arabis_rng/reports/timing_report/10_final.slack.rpt`. On rel-1 it
+  reads +28.16 ps setup in `func` at SS and +6.42 ps hold at FF, as the
+  sign-off run does (runs/two_corner_summary.rst).
 
 ## What is closed and what is open
 
@@ -163,6 +168,7 @@ repository.
     make synth floorplan pdn place      # the flow through placement, build/arabis_rng/
     make scan cts groute route finish   # scan, the trees, repair on global routes, routing, extraction and GDS (8_finish)
     make eco final                      # ECO rounds on the routed database with an incremental route, then 10_final
+    make -j2 timing-report THREADS=4    # slack of 10_final in each mode and corner, one session each
     make views                          # GDS, LEF, netlist, SPEF, SDC of each mode, Liberty of each corner
     make handoff                        # the hand-off set of doc/integration.rst in build/arabis_rng/handoff
     make clock-slew CLOCK_SLEW_STAGE=6_cts_tree  # clock pin slew at TT on any stage, a reading for run records
