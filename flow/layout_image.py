@@ -8,6 +8,7 @@ COLOURS = {
     "die": 0x808080, "macro": 0xa0a0a0, "pin": 0xffffff, "clock": 0xff2020, "other": 0x707070,
     "u_clock_reset": 0xff8000, "u_apb": 0xc000c0, "u_ingress": 0x2080ff, "u_detector": 0x00c0c0,
     "u_store": 0x40c040, "u_rotator": 0xe0e000, "u_tap": 0xff6080, "u_egress": 0x8060ff,
+    "added": 0xffffff,
 }
 
 boxes_file, image_file = sys.argv[1], sys.argv[2]

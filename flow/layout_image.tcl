@@ -34,10 +34,22 @@ for {set pass 0} {$pass < 12} {incr pass} {
   if {!$found} break
 }
 
+# Cells that IMAGE_MARK names by pattern are drawn last, in a colour of
+# their own, to show what an ECO added.
+set mark_patterns [expr {[info exists ::env(IMAGE_MARK)] ? $::env(IMAGE_MARK) : {}}]
+set marked {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
-  set master [$inst getMaster]
   set name [$inst getName]
+  set is_marked 0
+  foreach pattern $mark_patterns {
+    if {[string match $pattern $name]} { set is_marked 1 }
+  }
+  if {$is_marked} {
+    lappend marked $inst
+    continue
+  }
+  set master [$inst getMaster]
   if {[$master isBlock]} {
     set group macro
   } elseif {[$master getType] ne "CORE"} {
@@ -51,6 +63,10 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   puts $out "$group [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+}
+foreach inst $marked {
+  set box [$inst getBBox]
+  puts $out "added [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

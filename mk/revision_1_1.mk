@@ -14,7 +14,7 @@ SLOW_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SE
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
   $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(LIB_DIR)/$(macro).lib)
 
-.PHONY: revision-1-1 eco-1-1 views-1-1 handoff-1-1 own-checks-1-1 signoff-1-1
+.PHONY: revision-1-1 eco-1-1 views-1-1 handoff-1-1 own-checks-1-1 signoff-1-1 image-1-1
 
 revision-1-1: $(R)/10_final.odb
 eco-1-1: $(R)/10_final.odb
@@ -112,3 +112,41 @@ signoff-1-1: $(R)/10_final.odb
 	signoff run $(R_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(REVISION) || status=1; \
 	$(MAKE) -k own-checks-1-1 || status=1; \
 	exit $$status
+
+# Hand-off set of the revision, as mk/handoff.mk writes version 1.0's
+R_HANDOFF := $(R)/handoff
+R_CLOCK_TABLES := $(R)/clock_tables
+R_HANDOFF_FILES := $(R)/10_final.odb=$(DESIGN).odb \
+  $(foreach file,$(HANDOFF_VIEWS),$(R)/views/$(file)=$(file)) \
+  $(B)/scan_chains.txt=scan_chains.txt \
+  $(foreach file,$(CLOCK_TABLE_FILES),$(R_CLOCK_TABLES)/$(file)=clocks/$(file))
+
+handoff-1-1: views-1-1 $(R)/10_final.odb
+	rm -rf $(R_HANDOFF) $(R_CLOCK_TABLES)
+	mkdir -p $(R_HANDOFF)/clocks $(R_CLOCK_TABLES)
+	CLOCK_TABLES=$(abspath $(R_CLOCK_TABLES)) BUILD_DIR=$(R) DATABASE=$(R)/10_final.odb $(OPENROAD) scripts/clock_report.tcl
+	@for entry in $(R_HANDOFF_FILES); do \
+	  if [ -e $${entry%%=*} ]; then cp $${entry%%=*} $(R_HANDOFF)/$${entry#*=}; fi; \
+	done
+	@missing=0; \
+	for name in $(HANDOFF_NAMES); do \
+	  [ -s $(R_HANDOFF)/$$name ] || { echo "handoff: $$name missing or empty"; missing=$$((missing + 1)); }; \
+	done; \
+	echo "handoff: $(words $(HANDOFF_NAMES)) files listed, $$missing missing or empty"; \
+	[ $$missing -eq 0 ]
+	@if grep -nE '^\s*source\b' $(R_HANDOFF)/*.sdc; then \
+	  echo "handoff: an SDC still sources a file"; exit 1; fi
+	{ echo "$(DESIGN) hand-off, revision 1.1"; \
+	  echo "run $(RUN)"; \
+	  echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
+	  echo "database 10_final of $(R), the ECO of $(B)/10_final"; \
+	  echo; \
+	  cd $(R_HANDOFF) && sha256sum $(HANDOFF_NAMES); \
+	} > $(R_HANDOFF)/MANIFEST
+	@echo "handoff: $(R_HANDOFF)/MANIFEST written for run $(RUN)"
+
+# Layout picture of the revision, with the cells that the ECO added in white
+R_ADDED := eco_* hold* *_hold*
+image-1-1: $(R)/10_final.odb
+	IMAGE_DB=$< IMAGE_BOXES=$(R)/10_final.boxes IMAGE_MARK="$(R_ADDED)" $(OPENROAD) flow/layout_image.tcl > $(R)/logs/10_final.image.log 2>&1
+	$(PYTHON_EXE) flow/layout_image.py $(R)/10_final.boxes $(R)/10_final.png 1000

@@ -2,6 +2,10 @@
 Release 1.0 build, run rel-1
 ============================
 
+Version 1.0 is commit 2990cc0. A tag ``v1.0`` marks it where tags are
+fetched, but the commit is the release's name, since a clone of main carries
+no tag.
+
 Run rel-1 is the release build of version 1.0: a fresh clone of the
 repository in an empty folder, with ``build/`` a link to an empty cache
 folder, and the command

@@ -73,10 +73,11 @@ and the project's own checks. runs/README.rst has the run table.
 
 ## Release 1.0
 
-Version 1.0 is the database that release run rel-1 built and judged. The
-release run ran at commit 94b730b; tag `v1.0` is on the commit that adds
-this section, which differs from 94b730b only in the README, doc/ and
-runs/. `make handoff` writes the hand-off set of doc/integration.rst from
+Version 1.0 is commit 2990cc0, and the database that release run rel-1
+built and judged. The release run ran at commit 94b730b, and 2990cc0
+differs from it only in the README, doc/ and runs/. A tag `v1.0` marks
+2990cc0 where tags are fetched, but a clone of main alone carries none, so
+the release is known by its commit. `make handoff` writes the hand-off set of doc/integration.rst from
 that database into
 `build/arabis_rng/handoff`: the routed database, GDS, abstract LEF, routed
 netlist, SPEF, one SDC for each mode, one Liberty model for each of SS and
@@ -127,7 +128,7 @@ under the sign-off command with coverage and mutants. The flow runs from RTL
 to a routed, extracted database, an ECO stage that routes only the nets its
 rounds changed, and a GDS. `make views` writes the hand-off views and
 `make handoff` the hand-off set. Release 1.0 is built, signed off under the
-release bars and tagged. The pending list is empty. `.ci/run`, with an
+release bars as commit 2990cc0. The pending list is empty. `.ci/run`, with an
 empty HOME on a fresh clone at commit 94b730b (THREADS=6), printed
 `6 passed, 0 failed` in 30.2 minutes.
 
