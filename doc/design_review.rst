@@ -260,3 +260,21 @@ named by their ``+test=`` argument.
        configuration lists them as offset registers with that reason.
      - sign-off clocks check (port_skew); clock_reset unit test,
        divider-edge simulation and the block testbench on the changed RTL
+   * - R25
+     - Revision 1.1 lets software clear the three event counters by writing
+       to them. A clear decoded in the same ``clk_quarter`` cycle as a
+       counted event would lose that event if the clear simply zeroed the
+       counter, and a clear in flight when ``rst_n`` asserts could leave the
+       APB side waiting for an answer that never comes.
+     - medium
+     - The clear is a one-cycle strobe in the APB decode cycle, and the
+       counter then loads the events of that cycle alone (1 for
+       ``BUSY_COUNT`` and ``FULL_COUNT``, the discard count for
+       ``ABORT_COUNT``). A clear is a DSP-side write like any other, so the
+       existing refusal in reset and the ``rst_n`` give-up path serve it.
+       The block stays a version 1.0 layout with the change patched in.
+     - ``counter_clear``, ``clear_race``, ``clear_saturated``,
+       ``clear_saturated_list``, ``clear_reset`` (revision 1.1's extra
+       bench); ``before_commit`` on the revision's register map; sign-off
+       run of revision 1.1 (equiv, rtl, gatesim of the twelve runs on the
+       ECO netlist)

@@ -78,6 +78,16 @@ except = [
   "_199966_", "_199967_", "_200297_", "_200298_"
 ]
 
+# Runs of the counter clear
+# The bench of design.json holds its twelve runs, the most that it may hold,
+# so these runs count for coverage and mutants only. They run on the RTL.
+[[extra_bench]]
+top = "arabis_rng_tb"
+files = ["build/arabis_rng_1_1/src/model/arabis_model_pkg.sv", "build/arabis_rng_1_1/src/tb/arabis_traffic_pkg.sv",
+         "build/arabis_rng_1_1/src/tb/arabis_rng_tb.sv"]
+plusargs = ["+test=counter_clear", "+test=clear_race", "+test=clear_saturated", "+test=clear_saturated_list",
+            "+test=clear_reset"]
+
 # Size of the change, from the patch estimate with room for the repair rounds
 [[goal]]
 figure = "cells_added"
