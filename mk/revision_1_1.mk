@@ -95,6 +95,9 @@ $(R)/views/%.done: $(R)/stamps/views_%
 	@touch $@
 
 # Own checks on the revision's database and sources
+# Their work folders are the revision's own, so that they can run beside
+# version 1.0's.
+own-checks-1-1: export CHECK_DIR := $(R)/checks
 own-checks-1-1: $(R)/10_final.odb
 	status=0; \
 	CLOCK_RESET=$(R_SRC)/rtl/clock_reset.sv bash scripts/divider_edges.sh || status=1; \

@@ -24,7 +24,8 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/10_final.odb"}]
 set modes [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : [list func $sdc_func shift $sdc_shift]}]
 set corners {slow fast}
-set work_dir build/checks/clock_report/[file rootname [file tail $database]]
+set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
+set work_dir $check_dir/clock_report/[file rootname [file tail $database]]
 set table_dir [expr {[info exists ::env(CLOCK_TABLES)] ? $::env(CLOCK_TABLES) : ""}]
 
 # One openroad session per mode and corner

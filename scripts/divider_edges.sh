@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/checks/divider_edges
+out=${CHECK_DIR:-build/checks}/divider_edges
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 clock_reset=${CLOCK_RESET:-rtl/clock_reset.sv}
 mkdir -p "$out"

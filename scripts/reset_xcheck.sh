@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/checks/reset_xcheck
+out=${CHECK_DIR:-build/checks}/reset_xcheck
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 rtl_dir=${RTL_DIR:-rtl}
 mkdir -p "$out"

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build/arabis_rng}
 netlist=${NETLIST:-$build/10_final.v}
 chains=${SCAN_CHAINS:-$build/scan_chains.txt}
-out=build/checks/scan_shift
+out=${CHECK_DIR:-build/checks}/scan_shift
 cells=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
