@@ -23,14 +23,9 @@ global_route -start_incremental
 # Edits
 set touched_nets [dict create]
 set new_cells {}
-set lost_nets [dict create]
 proc touch {net} {
   global touched_nets
   if {$net ne "NULL"} { dict set touched_nets [$net getName] $net }
-}
-proc lose {net} {
-  global lost_nets
-  if {$net ne "NULL"} { dict set lost_nets [$net getName] $net }
 }
 proc find_net {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -64,7 +59,7 @@ proc eco_rewire {inst_name pin net_name} {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} { stage_error "ECO: no instance $inst_name" }
   set iterm [$inst findITerm $pin]
-  lose [$iterm getNet]
+  touch [$iterm getNet]
   $iterm disconnect
   set net [find_net $net_name]
   $iterm connect $net
@@ -99,7 +94,7 @@ proc drivers {net} {
 }
 set removed {}
 set candidates {}
-dict for {net_name net} $lost_nets {
+dict for {net_name net} $touched_nets {
   lappend candidates {*}[drivers $net]
 }
 while {[llength $candidates]} {
@@ -111,7 +106,7 @@ while {[llength $candidates]} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    lose $net
+    touch $net
     if {![$iterm isOutputSignal]} { lappend inputs $net }
   }
   odb::dbInst_destroy $inst
@@ -183,28 +178,19 @@ global_connect
 check_supplies
 
 # Guides and wires
-# Nets with a new or rewired pin get guides from the incremental global
-# route and lose their wires, which flow/eco_route.tcl routes after the
-# repair rounds. A net that only lost pins to the sweep keeps its wires,
-# which still join every pin that it has left. Rerouting those too left the
-# router of the first revision 1.1 run with 2,321 violations after its
-# first sweep and about 25 minutes a repair step.
+# The changed nets get guides from the incremental global route and lose
+# their wires, which flow/eco_route.tcl routes after the repair rounds.
 global_route -end_incremental -allow_congestion
 set unrouted 0
-set kept 0
-dict for {net_name net} $lost_nets {
+dict for {net_name net} $touched_nets {
   if {[$block findNet $net_name] eq "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
     continue
   }
-  if {![dict exists $touched_nets $net_name]} { incr kept }
-}
-dict for {net_name net} $touched_nets {
-  if {[$block findNet $net_name] eq "NULL"} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr unrouted
 }
-puts "ECO: $unrouted nets to route, $kept nets that only lost pins keep their wires"
+puts "ECO: $unrouted nets to route"
 odb::dbBoolProperty_create $block eco_edited 1
 save_stage $name
