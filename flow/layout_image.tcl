@@ -34,18 +34,21 @@ for {set pass 0} {$pass < 12} {incr pass} {
   if {!$found} break
 }
 
-# Cells that IMAGE_MARK names by pattern are drawn last, in a colour of
-# their own, to show what an ECO added.
-set mark_patterns [expr {[info exists ::env(IMAGE_MARK)] ? $::env(IMAGE_MARK) : {}}]
+# Cells named in the file IMAGE_MARK, one a line, are drawn last in a
+# colour of their own, to show what an ECO added.
+set mark_names {}
+if {[info exists ::env(IMAGE_MARK)]} {
+  set file [open $::env(IMAGE_MARK)]
+  foreach line [split [read $file] \n] {
+    if {$line ne ""} { dict set mark_names $line 1 }
+  }
+  close $file
+}
 set marked {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set name [$inst getName]
-  set is_marked 0
-  foreach pattern $mark_patterns {
-    if {[string match $pattern $name]} { set is_marked 1 }
-  }
-  if {$is_marked} {
+  if {[dict exists $mark_names $name]} {
     lappend marked $inst
     continue
   }
@@ -64,9 +67,12 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   puts $out "$group [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
 }
+# A cell is a few pixels wide at the picture's scale, so each marked one is
+# drawn 1 um larger on every side.
+set grow [ord::microns_to_dbu 1.0]
 foreach inst $marked {
   set box [$inst getBBox]
-  puts $out "added [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]"
+  puts $out "added [um [expr {[$box xMin] - $grow}]] [um [expr {[$box yMin] - $grow}]] [um [expr {[$box xMax] + $grow}]] [um [expr {[$box yMax] + $grow}]]"
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

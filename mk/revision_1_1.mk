@@ -149,7 +149,7 @@ handoff-1-1: views-1-1 $(R)/10_final.odb
 	@echo "handoff: $(R_HANDOFF)/MANIFEST written for run $(RUN)"
 
 # Layout picture of the revision, with the cells that the ECO added in white
-R_ADDED := eco_* hold* *_hold*
 image-1-1: $(R)/10_final.odb
-	IMAGE_DB=$< IMAGE_BOXES=$(R)/10_final.boxes IMAGE_MARK="$(R_ADDED)" $(OPENROAD) flow/layout_image.tcl > $(R)/logs/10_final.image.log 2>&1
+	$(PYTHON) scripts/added_cells.py $(B)/10_final.v $(R)/10_final.v > $(R)/reports/added_cells.txt
+	IMAGE_DB=$< IMAGE_BOXES=$(R)/10_final.boxes IMAGE_MARK=$(R)/reports/added_cells.txt $(OPENROAD) flow/layout_image.tcl > $(R)/logs/10_final.image.log 2>&1
 	$(PYTHON_EXE) flow/layout_image.py $(R)/10_final.boxes $(R)/10_final.png 1000
