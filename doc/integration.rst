@@ -405,3 +405,44 @@ invert between cells. ``scan_chains.txt`` of the hand-off set lists every
 chain in shift order, one line a chain with its index, its length and its
 flops from ``scan_in`` to ``scan_out``. The clock generator, the
 reset synchronizers and the two-flop synchronizers are on no chain.
+
+
+Revision 1.1
+============
+
+Revision 1.1 changes the register map only. A write to ``BUSY_COUNT``,
+``FULL_COUNT`` or ``ABORT_COUNT`` now clears that counter and ends without
+``apb_pslverr``, and ``ID`` reads ``0x41524E02``. Software that has to work
+with both revisions can tell them apart by bits 7:0 of ``ID``. Everything the
+chip places, powers, clocks or times against stays as in version 1.0: the
+outline, the pins and their order, the macros, the power grid, the clock
+trees and every cell of version 1.0 other than the 316 that the change
+removed keep their places, which the revision's sign-off run checks
+against version 1.0's database (``frozen``).
+
+The revision is built as an ECO on version 1.0's database, so
+``make revision-1-1`` needs that database and ``make handoff-1-1`` writes the
+same set of files as version 1.0's into ``build/arabis_rng_1_1/handoff``.
+The Liberty models, the SPEF, the netlist and the GDS change with the 481
+added and 316 removed cells and the 803 nets routed again. Their timing
+moves by less than 1 ps at the block's worst paths (``make timing-report``
+on both databases, run eco11-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, 1.0 / 1.1 (ps)
+     - Hold, 1.0 / 1.1 (ps)
+   * - ``func``, SS
+     - +28.16 / +28.15
+     - +25.35 / +25.47
+   * - ``func``, FF
+     - +190.18 / +190.50
+     - +6.42 / +7.03
+   * - ``shift``, SS
+     - +4,285.84 / +4,287.83
+     - +15.28 / +16.71
+   * - ``shift``, FF
+     - +4,437.28 / +4,438.80
+     - +8.19 / +7.49

@@ -14,7 +14,7 @@ SLOW_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SE
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
   $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(LIB_DIR)/$(macro).lib)
 
-.PHONY: revision-1-1 eco-1-1 views-1-1 handoff-1-1 own-checks-1-1 signoff-1-1 image-1-1
+.PHONY: revision-1-1 eco-1-1 views-1-1 handoff-1-1 own-checks-1-1 signoff-1-1 image-1-1 bench-1-1
 
 revision-1-1: $(R)/10_final.odb
 eco-1-1: $(R)/10_final.odb
@@ -78,10 +78,33 @@ $(R)/9_eco.odb: $(R)/stamps/eco
 	done
 	@test -s $@
 
-$(R)/stamps/final: $(R)/9_eco.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
+# Repair rounds again on the routed patch
+# The first rounds time the patch's nets before they are routed, without
+# their wires. On the routed database of run eco11-1 the sign-off run found
+# six pins of one new net over the slew limit (0.331 ns against 0.32 ns at
+# SS), so the same rounds run again on extracted parasitics and route what
+# they change.
+$(R)/stamps/repair: $(R)/9_eco.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/$(DESIGN)/eco.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(R)/9_repair.odb: $(R)/stamps/repair
+	BUILD_DIR=$(R) EXTRACT_IN=9_eco EXTRACT_OUT=9_repair_fast $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_repair_fast_extract.log
+	BUILD_DIR=$(R) FLOW_CORNERS=fast ECO_IN=9_eco ECO_OUT=9_repair_fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_repair_fast.log
+	BUILD_DIR=$(R) EXTRACT_IN=9_repair_fast EXTRACT_OUT=9_repair_shift $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_repair_shift_extract.log
+	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_SDC=constraints/shift.sdc ECO_IN=9_repair_fast ECO_OUT=9_repair_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_repair_shift.log
+	BUILD_DIR=$(R) EXTRACT_IN=9_repair_shift EXTRACT_OUT=9_repair_edited $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_repair_edited_extract.log
+	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_ROUTE=1 ECO_IN=9_repair_shift ECO_OUT=9_repair_edited $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_repair.log
+	for run in 1 2 3; do \
+	  rc=0; \
+	  BUILD_DIR=$(R) ECO_ROUTE_IN=9_repair_edited ECO_OUT=9_repair ECO_ROUTE_RUN=$$run $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(R)/logs/9_repair_route_$$run.log || rc=$$?; \
+	  if [ $$rc -eq 0 ]; then break; fi; \
+	  if [ $$rc -ne 3 ]; then exit $$rc; fi; \
+	done
+	@test -s $@
+
+$(R)/stamps/final: $(R)/9_repair.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(R)/10_final.odb: $(R)/stamps/final
-	BUILD_DIR=$(R) FINISH_IN=9_eco FINISH_OUT=10_final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(R)/logs/10_final.log
+	BUILD_DIR=$(R) FINISH_IN=9_repair FINISH_OUT=10_final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(R)/logs/10_final.log
 	@test -s $@
 
 # Hand-off views of the revision, one session each
@@ -107,6 +130,11 @@ own-checks-1-1: $(R)/10_final.odb
 	BUILD_DIR=$(R) DATABASE=$(R)/10_final.odb $(OPENROAD) scripts/utilization.tcl || status=1; \
 	BUILD_DIR=$(R) NETLIST=$(R)/10_final.v SCAN_CHAINS=$(B)/scan_chains.txt bash scripts/scan_shift.sh || status=1; \
 	exit $$status
+
+# The sign-off command's function checks on the patched RTL and bench, for
+# continuous integration
+bench-1-1: $(R_SRC)/design.json
+	signoff run $(R_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/ci/function_1_1
 
 # The revision alone, from an existing version 1.0 database
 signoff-1-1: $(R)/10_final.odb
