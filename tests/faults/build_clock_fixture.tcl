@@ -10,7 +10,7 @@ foreach lef $cell_lefs { read_lef $lef }
 read_lef $platform_dir/lef/fakeram7_64x28.lef
 foreach lib $slow_libs { read_liberty $lib }
 read_liberty $lib_dir/fakeram7_64x28.lib
-read_verilog tests/faults/clock_fixture.v
+read_verilog tests/cases/clock_fixture.v
 link_design clock_fixture
 
 # Floorplan

@@ -28,7 +28,7 @@ expect() {
 # Clock fixture databases
 FIXTURE_DIR=$out/fixture openroad -no_init -no_splash -exit -threads 3 tests/faults/build_clock_fixture.tcl \
   > "$out/fixture_build.log" 2>&1 || { echo "FAIL fixture build, see $out/fixture_build.log"; exit 1; }
-modes="func tests/faults/clock_fixture_func.sdc shift tests/faults/clock_fixture_shift.sdc"
+modes="func tests/cases/clock_fixture_func.sdc shift tests/cases/clock_fixture_shift.sdc"
 report="openroad -no_init -no_splash -exit scripts/clock_report.tcl"
 expect pass "clock_report fixture" env DATABASE=$out/fixture/fixture.odb CLOCK_MODES="$modes" $report
 expect fail "clock_report late half sink" env DATABASE=$out/fixture/fixture_late_sink.odb CLOCK_MODES="$modes" $report
@@ -42,12 +42,12 @@ expect fail "utilization without macro" env DATABASE=$out/fixture/fixture_no_mac
   openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 # Dividers that start without waiting for qphase_in
-patch -s -o - rtl/clock_reset.sv tests/faults/divider_free_start.patch > "$out/clock_reset.sv"
+patch -s -o - rtl/clock_reset.sv tests/cases/divider_free_start.patch > "$out/clock_reset.sv"
 expect pass "divider_edges" scripts/divider_edges.sh
 expect fail "divider_edges free start" env CLOCK_RESET=$out/clock_reset.sv scripts/divider_edges.sh
 
 # A record valid that no reset reaches
-expect fail "reset_xcheck unreset valid" env RTL_DIR=tests/faults/unreset_valid scripts/reset_xcheck.sh
+expect fail "reset_xcheck unreset valid" env RTL_DIR=tests/cases/unreset_valid scripts/reset_xcheck.sh
 
 # Scan fixture
 # Sixteen short chains of QN-only scan flops behind a scan clock mux and two clock branches,

@@ -143,7 +143,9 @@ run.
 | `model/` | bit-accurate reference model (SystemVerilog package) |
 | `tb/` | block testbench and the SRAM behavioural models |
 | `tests/unit/` | unit testbenches |
-| `tests/sim/`, `tests/faults/` | own simulations and the bad inputs that make each own check fail |
+| `tests/sim/` | testbenches of the own simulations (divider edges, four-state reset, scan shift) |
+| `tests/cases/` | bad inputs of the own checks: a divider patch, a clock fixture netlist with its SDCs, a top whose `rec_valid` no reset reaches |
+| `tests/faults/` | the runner that builds the fixtures and expects exactly the bad inputs to fail (`make check-faults`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Tcl flow on OpenROAD and Yosys, one script a stage, block files in `flow/arabis_rng/` |
 | `scripts/` | own checks, table generator, CI steps |
