@@ -72,7 +72,7 @@ for name in function place early floorplan divider_edges reset_xcheck; do
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name: PASS, $seconds s"
-    grep -E '^(SIGNOFF |FLOORPLAN CHECK|[a-z_]+: [0-9]+ passed|Design area|cells LVT)' "$logs/$name.log" | sed 's/^/    /'
+    grep -E '^(SIGNOFF |FLOORPLAN CHECK|[a-z_]+: [0-9]+ passed|Design area|cells LVT)' "$logs/$name.log" | tail -n 2 | sed 's/^/    /'
   else
     failed=$((failed + 1))
     failures="$failures $name"
