@@ -124,7 +124,11 @@ rounds changed, and a GDS. `make views` writes the hand-off views and
 `make handoff` the hand-off set. Release 1.0 is built, signed off under the
 release bars and tagged. The pending list is empty. `.ci/run`, with an
 empty HOME on a fresh clone at commit 94b730b (THREADS=6), printed
-`6 passed, 0 failed` in 30.2 minutes.
+`6 passed, 0 failed` in 30.2 minutes. From commit 77b7d4b on, CI runs the
+function checks and simulations beside the flow. At d8967c9 it printed
+`6 passed, 0 failed` in 33.7 minutes against 36.9 minutes for the
+sequential steps of 2990cc0, both on a machine shared with other builds
+(runs/ci_time.rst).
 
 Open: nothing that the sign-off command or the own checks judge. The known
 limits above stay as they are written.
@@ -170,6 +174,7 @@ repository.
     make clock-slew CLOCK_SLEW_STAGE=6_cts_tree  # clock pin slew at TT on any stage, a reading for run records
     make bench                          # signoff's lock, design and bench checks
     make own-checks                     # the project's own checks on the built databases
+    make check-faults                   # each own check on its good input and its bad input from tests/cases
     make signoff                        # everything to 10_final, the views, the whole sign-off run and the own checks
     make signoff SIGNOFF_ARGS=--record  # the same, and the run's figures written to runs/signoff.csv
     make signoff SIGNOFF_ARGS=--release # the same under the release bars, compared with runs/signoff.csv
@@ -181,7 +186,11 @@ The test command, which `.ci/run` calls, is:
 It runs the sign-off command's function checks with coverage and mutants, the flow
 through global placement, `signoff run --early` on the placed database, the
 floorplan and scan target check, and the divider-edge and four-state reset
-simulations. It prints `N passed, M failed` at the end.
+simulations. The function checks and the two simulations need only the RTL,
+so they run beside the flow, and the early run and the floorplan check run
+together once the block is placed. Each step writes its own log in
+`build/ci/logs/`, and the target prints each step's verdict and
+`N passed, M failed` at the end.
 
 Stages rebuild when the content of their inputs changes. `build/` may be a
 link to a cache folder; a clean checkout rebuilds everything with `make`.
