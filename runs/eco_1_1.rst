@@ -82,3 +82,74 @@ The frozen check on the patched database, before any repair round
 The 316 removed cells are then listed under ``except``, written by
 ``scripts/frozen_except.py`` from the patch stage's list. Fill cells are
 taken out and put back by the stages and are not counted by the check.
+
+Run eco11-1: the patch, its rounds and the route
+================================================
+
+``make eco-1-1`` at commit 05a6351 (patch stage, flow scripts as
+committed at 01c55eb), THREADS=8, on the database of run rel-1 copied from
+the release clone with its stamps, so that no stage of version 1.0 ran
+again. Synthesis of the patched copy took 4 minutes, the patch stage 3.
+
+The rounds then timed the patch before routing it, with the new nets
+unrouted and so without parasitics (``EST-0027``):
+
+::
+
+    ECO: hold -15.0 ps, setup 190.2 ps, 0 slew and capacitance misses     (func, FF)
+    [INFO RSZ-0032] Inserted 1 hold buffers.                              (apb_prdata[0]_reg/D)
+    ECO: hold 18.8 ps, setup 4285.8 ps, 0 slew and capacitance misses     (shift, SS)
+    ECO: hold 25.3 ps, setup 28.2 ps, 0 slew and capacitance misses       (func, SS)
+
+The ECO route had 803 open nets. Its first sweep, which routes the open
+nets around the kept ones, ended with 2,321 violations after 32 minutes; the
+repair steps then took 1,450, 267, 102 and 0, a few minutes each:
+
+::
+
+    ECO: route run 1, 803 open nets
+    [INFO DRT-0199]   Number of violations = 2321.
+    [INFO DRT-0199]   Number of violations = 1450.
+    [INFO DRT-0199]   Number of violations = 267.
+    [INFO DRT-0199]   Number of violations = 102.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO: 0 routing violations after route run 1
+    [INFO DRT-0267] ... peak = 34797.12 (MB)
+
+The route took 82 minutes (23:49 to 01:11) with a peak of 34.8 GB, against
+49 nets and 102 minutes in two sessions for version 1.0's ECO route. No
+DRT-1231 was raised.
+
+The sign-off run of this database (``signoff run
+signoff/arabis_rng_1_1.toml --record``) failed one check before it was
+stopped to give the router its memory:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 1200 s
+            fail slew/func/SS: 6 pins over; worst eco_1/B 0.3307 ns (at most 0.32), eco_255/A1 0.3307 ns (at most 0.32)
+            fail slew/shift/SS: 6 pins over; ...
+
+All six pins are loads of ``eco_2``, an ``AND3x1`` of the patch that drives
+the clear decode from the APB side across to the counters in ingress. Its
+size came from synthesis with no wire, and the rounds could not see the
+wire either, since the net was not routed when they timed it. Lock, size,
+placement, design, structure, crossings, LVS, parasitics, slack, corners,
+macros, coverage and bench had passed by then.
+
+Run eco11-2: repair on the routed patch
+=======================================
+
+The fix is a second set of the same rounds on the routed patch, on
+parasitics extracted from it (``9_repair`` in ``mk/revision_1_1.mk``, commit
+151069a), and a second ECO route of what they change. Version 1.0's ECO
+script is not changed, because it is an input of version 1.0's own ECO
+stage.
+
+::
+
+    ECO: hold 7.0 ps, setup 190.5 ps, 0 slew and capacitance misses       (func, FF)
+    ECO: hold 16.7 ps, setup 4287.8 ps, 6 slew and capacitance misses     (shift, SS, holds only)
+    [INFO RSZ-0034] Found 4 slew violations.                              (func, SS)
+    [INFO RSZ-0038] Inserted 6 buffers in 4 nets.
+    ECO: route run 1, 36 open nets
