@@ -22,7 +22,9 @@ RTL freeze: the RTL was frozen at commit 382e040. One change followed, at
 commit e619dd1, for design review R24: the root-domain registers start from
 the generator's registered start, so that only the generator flops sample
 `qphase_in`. Any later RTL change needs a reason from a report, a review
-finding or a failing test, and is recorded in the design review.
+finding or a failing test, and is recorded in the design review. Revision
+1.1 (review R25) changes the RTL only through the patch in `eco/1_1`, which
+make applies to a copy in the build folder, so `rtl/` stays version 1.0's.
 
 ## Targets and measured results
 
@@ -148,7 +150,8 @@ run.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, layout pictures of version 1.0 and revision 1.1 |
+| `eco/1_1/` | revision 1.1's patch of the RTL, model and testbench |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | bit-accurate reference model (SystemVerilog package) |
 | `tb/` | block testbench and the SRAM behavioural models |
@@ -157,7 +160,8 @@ run.
 | `tests/cases/` | bad inputs of the own checks: a divider patch, a clock fixture netlist with its SDCs, a top whose `rec_valid` no reset reaches |
 | `tests/faults/` | the runner that builds the fixtures and expects exactly the bad inputs to fail (`make check-faults`) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Tcl flow on OpenROAD and Yosys, one script a stage, block files in `flow/arabis_rng/` |
+| `flow/` | Tcl flow on OpenROAD and Yosys, one script a stage, block files in `flow/arabis_rng/`, the functional ECO patcher (`eco_patch.py`, `eco_functional.tcl`) |
+| `mk/` | make rules of the checks, the hand-off set and revision 1.1 |
 | `scripts/` | own checks, table generator, CI steps |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and run records |
@@ -182,15 +186,22 @@ repository.
     make bench                          # signoff's lock, design and bench checks
     make own-checks                     # the project's own checks on the built databases
     make check-faults                   # each own check on its good input and its bad input from tests/cases
-    make signoff                        # everything to 10_final, the views, the whole sign-off run and the own checks
+    make signoff                        # version 1.0 to 10_final, its views, sign-off run and own checks, then the same for revision 1.1
     make signoff SIGNOFF_ARGS=--record  # the same, and the run's figures written to runs/signoff.csv
     make signoff SIGNOFF_ARGS=--release # the same under the release bars, compared with runs/signoff.csv
+    make revision-1-1                   # revision 1.1: the patched copy, its synthesis and the ECO on 10_final, in build/arabis_rng_1_1/
+    make signoff-1-1                    # revision 1.1 alone from an existing version 1.0 database: ECO, views, sign-off run, own checks
+    make handoff-1-1                    # revision 1.1's hand-off set in build/arabis_rng_1_1/handoff
+    make image-1-1                      # revision 1.1's layout picture with the added cells marked
+    make bench-1-1                      # signoff's lock, design and bench checks of the patched sources
+    make -j2 timing-report BUILD_DIR=build/arabis_rng_1_1 THREADS=4  # revision 1.1's slack, one mode and corner a session
 
 The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's function checks with coverage and mutants, the flow
+It runs the sign-off command's function checks with coverage and mutants,
+the lock, design and bench checks of revision 1.1's patched sources, the flow
 through global placement, `signoff run --early` on the placed database, the
 floorplan and scan target check, and the divider-edge and four-state reset
 simulations. The function checks and the two simulations need only the RTL,
