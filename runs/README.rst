@@ -198,3 +198,25 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 after detailed routing and after the ECO routing
      - release_1_0.rst, two_corner_summary.rst
+   * - eco11-1
+     - 05a6351 (patch stage), 01c55eb (flow scripts); revision 1.1 on rel-1's database
+     - patched copy synthesized, functional patch of ``10_final`` (51 registers, 481 cells added, 316 removed), ECO rounds (1 hold buffer), ECO route of 803 nets, 10_final; sign-off stopped after ``electrical`` failed
+     - 105,572 (synthesis report of the patched copy), 115,894 cells other than fill, tap and decap and macros in the routed netlist
+     - not recorded (the sign-off run was stopped)
+     - sign-off setup met in both modes at SS, TT and FF (+28.15 func SS, timing report)
+     - 0.0
+     - met (worst +7.03, FF, timing report)
+     - none
+     - 0 after the ECO route
+     - eco_1_1.rst
+   * - eco11-2
+     - 151069a (repair stage) on eco11-1's routed patch
+     - repair rounds on the routed patch (6 buffers in 4 nets), ECO route of 36 nets, 10_final, ``signoff run --record`` of the revision
+     - @ECO2_CELLS@
+     - @ECO2_AREA@
+     - @ECO2_SETUP@
+     - 0.0
+     - @ECO2_HOLD@
+     - none
+     - @ECO2_DRC@
+     - eco_1_1.rst

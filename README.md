@@ -28,7 +28,11 @@ make applies to a copy in the build folder, so `rtl/` stays version 1.0's.
 
 ## Targets and measured results
 
-The block is **signed off** and **released as version 1.0**: the release
+@REVISION_STATUS@
+
+### Version 1.0
+
+Version 1.0 (commit 2990cc0) is **signed off** and **released**: the release
 run rel-1 ended in `SIGNOFF PASS arabis_rng: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults` under the release bars
 (`signoff run --release`), and every own check passed on the same database.
@@ -72,6 +76,10 @@ and the project's own checks. runs/README.rst has the run table.
 | DRC and LVS | clean | DRC passes on the 87 of 435 windows that the deck ran (34,229 markers in 18 rules that stock blocks also break, not judged); LVS passes with the SRAMs as black boxes | rel-1 release run | met |
 | Scan shift through every chain | 16 chains pass | 16 of 16 on the routed netlist (11,882 scan flops) | own scan shift, rel-1 | met |
 | Divider edges and four-state reset | pass | 12 of 12 and 15 of 15 | own simulations, rel-1 release run | met |
+
+### Revision 1.1
+
+@REVISION_TABLE@
 
 ## Release 1.0
 
@@ -120,6 +128,67 @@ Known limits of the release:
   `build/arabis_rng/reports/timing_report/10_final.slack.rpt`. On rel-1 it
   reads +28.16 ps setup in `func` at SS and +6.42 ps hold at FF, as the
   sign-off run does (runs/two_corner_summary.rst).
+
+## Release 1.1
+
+Revision 1.1 lets software clear `BUSY_COUNT`, `FULL_COUNT` and
+`ABORT_COUNT` between measurement intervals. A write to one clears it,
+whatever the data, and ends without `apb_pslverr`. An event counted in the
+`clk_quarter` cycle of the clear is kept, so the counter then holds that
+cycle's events. `ID` reads `0x41524E02`. Every other register, port and
+timing is version 1.0's (interface, Registers and Where requests meet).
+
+The change is a functional ECO on version 1.0's finished database, as the
+statement of work asks for a change requested as an ECO:
+
+- `eco/1_1/counter_clear.patch` changes the RTL, the model and the
+  testbench. Make applies it to a copy in `build/arabis_rng_1_1/src`, so
+  `make` still rebuilds version 1.0 unchanged.
+- `make revision-1-1` synthesizes the copy, finds the registers whose next
+  state changes, brings their new logic into version 1.0's `10_final`,
+  sweeps the logic left dead, places the new cells with every other cell
+  held, routes only the touched nets, repairs in both modes at SS and FF,
+  routes again what the repair changed, and writes the GDS
+  (runs/eco_1_1.rst).
+- `signoff/arabis_rng_1_1.toml` includes the same locked limits, freezes
+  ports, pins, pin order, outline, placement and clock tree against
+  version 1.0's database, lists the 316 removed cells, and holds the change
+  to 560 cells added, 330 removed, 40 resized and 1,000 nets rerouted.
+- `make signoff-1-1` builds the revision from an existing version 1.0
+  database and signs it off; `make signoff` runs version 1.0 and then the
+  revision. `make handoff-1-1` writes the revision's hand-off set.
+
+@REVISION_VERDICT@
+
+The picture [doc/layout_1_1.png](doc/layout_1_1.png) shows the
+revision's finished database with the @ADDED@ cells that it adds to version
+1.0 drawn 1 um larger in white: the clear decode and the counters' next
+state between the APB block and ingress in the north-west, and a few
+buffers along the way.
+
+Known limits of the revision:
+
+- The five counter-clear runs are an extra bench, because the bench of
+  design.json already holds its twelve runs, the most allowed. The
+  sign-off command runs them in its coverage and mutant checks on the RTL.
+  Its bench and gate-level checks run the twelve runs only, so the new runs
+  have not run on a netlist.
+- From the ports the bench cannot tell a clear that keeps the event of its
+  own cycle from one that lands a cycle later and drops it. A hand-made
+  mutant that drops that event is not caught. No mutant of the sign-off
+  command's draw lands in the counter logic. A clear cut by `presetn` is
+  not tested.
+- `before_commit`, one of the twelve runs, writes the three counters. Its
+  check now expects the revision's answer (no `apb_pslverr`) instead of
+  version 1.0's. Every other check of the twelve runs is unchanged.
+- The patch adds 481 cells where the change needs fewer. The copy stops
+  only where a gate hashes to an existing net, and synthesis mapped the
+  counters' incrementers and the discard sum differently from version 1.0,
+  so they were copied afresh and the old ones removed. 123 registers that
+  synthesis restructured without a change of function (64 rounds of 65,536
+  random values) keep their logic, which the `equiv` check proves.
+- The ECO route of 803 nets took 82 minutes and 34.8 GB, and the repair
+  route of 36 nets @REPAIR_ROUTE@.
 
 ## What is closed and what is open
 
