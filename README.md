@@ -161,10 +161,11 @@ statement of work asks for a change requested as an ECO:
 @REVISION_VERDICT@
 
 The picture [doc/layout_1_1.png](doc/layout_1_1.png) shows the
-revision's finished database with the @ADDED@ cells that it adds to version
-1.0 drawn 1 um larger in white: the clear decode and the counters' next
-state between the APB block and ingress in the north-west, and a few
-buffers along the way.
+revision's finished database with the 488 cells that it adds to version
+1.0 drawn 1 um larger in white (481 cells of the patch, one hold buffer and
+six slew buffers of the repair rounds). They sit between the APB block and
+ingress in the north-west, near the registers that they feed, with a few
+along the estimate banks.
 
 Known limits of the revision:
 
