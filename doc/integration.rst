@@ -420,13 +420,14 @@ trees and every cell of version 1.0 other than the 316 that the change
 removed keep their places, which the revision's sign-off run checks
 against version 1.0's database (``frozen``).
 
-The revision is built as an ECO on version 1.0's database, so
-``make revision-1-1`` needs that database and ``make handoff-1-1`` writes the
-same set of files as version 1.0's into ``build/arabis_rng_1_1/handoff``.
-The Liberty models, the SPEF, the netlist and the GDS change with the 481
-added and 316 removed cells and the 803 nets routed again. Their timing
-moves by less than 1 ps at the block's worst paths (``make timing-report``
-on both databases, run eco11-1):
+The revision is built as an ECO on version 1.0's database, which
+``make revision-1-1`` builds first where it is missing. ``make handoff-1-1``
+writes the same set of files as version 1.0's into
+``build/arabis_rng_1_1/handoff``.
+The Liberty models, the SPEF, the netlist and the GDS change with the 488
+added and 316 removed cells and the nets routed again. The block's worst
+slack moves by less than 2 ps (``make timing-report`` on rel-1's and on
+run eco11-2's database):
 
 .. list-table::
    :header-rows: 1
@@ -436,13 +437,13 @@ on both databases, run eco11-1):
      - Hold, 1.0 / 1.1 (ps)
    * - ``func``, SS
      - +28.16 / +28.15
-     - +25.35 / +25.47
+     - +25.35 / +25.35
    * - ``func``, FF
-     - +190.18 / +190.50
-     - +6.42 / +7.03
+     - +190.18 / +190.41
+     - +6.42 / +6.99
    * - ``shift``, SS
-     - +4,285.84 / +4,287.83
-     - +15.28 / +16.71
+     - +4,285.84 / +4,287.69
+     - +15.28 / +14.77
    * - ``shift``, FF
-     - +4,437.28 / +4,438.80
-     - +8.19 / +7.49
+     - +4,437.28 / +4,438.58
+     - +8.19 / +7.89
