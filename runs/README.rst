@@ -212,11 +212,11 @@ ran on; the records beside this file give the cause and the fix.
    * - eco11-2
      - 151069a (repair stage) on eco11-1's routed patch
      - repair rounds on the routed patch (6 buffers in 4 nets), ECO route of 36 nets, 10_final, ``signoff run --record`` of the revision
-     - @ECO2_CELLS@
-     - @ECO2_AREA@
-     - @ECO2_SETUP@
+     - 105,572 (synthesis report of the patched copy); 488 added, 316 removed against rel-1
+     - 14,790 standard cells (sign-off figure)
+     - sign-off setup met in both modes at SS, TT and FF (+28.15 func SS)
      - 0.0
-     - @ECO2_HOLD@
+     - sign-off: met in both modes at every corner (worst +6.22, FF)
      - none
-     - @ECO2_DRC@
+     - 0 after both ECO routes; SIGNOFF FAIL, 28 passed, goals failed on 1,963 nets rerouted
      - eco_1_1.rst

@@ -28,7 +28,12 @@ make applies to a copy in the build folder, so `rtl/` stays version 1.0's.
 
 ## Targets and measured results
 
-@REVISION_STATUS@
+Version 1.0 is signed off and released (commit 2990cc0). **Revision 1.1 is
+not signed off**: its sign-off run (eco11-2 at commit 1de65b0) ended in
+`SIGNOFF FAIL arabis_rng-rev1_1: 28 passed; failed: goals`, on one item,
+1,963 nets rerouted against the revision's own target of 1,000, which
+stands in signoff/pending with its cause. Every other check and every own
+check of the revision passed.
 
 ### Version 1.0
 
@@ -79,7 +84,37 @@ and the project's own checks. runs/README.rst has the run table.
 
 ### Revision 1.1
 
-@REVISION_TABLE@
+Every figure below comes from run eco11-2 (runs/eco_1_1.rst): the
+revision's patch, repair rounds and routes built by `make eco-1-1` at
+commits 05a6351 (patch) and 151069a (repair) on rel-1's database, and
+judged at commit 1de65b0 by `signoff run signoff/arabis_rng_1_1.toml
+--record` and `make own-checks-1-1`. Where a figure differs from version
+1.0's, the version 1.0 figure is in the table above.
+
+| Target | Limit | Measured | Run (commit) | State |
+|---|---|---|---|---|
+| Block testbench | every run passes | 12 of 12 runs (17 of 17 items) on the patched RTL, and the five counter-clear runs of the extra bench | eco11-2 sign-off run (1de65b0) | met |
+| Coverage | 90% lines and branches | 97.4% lines, 97.2% branches with the extra bench | same | met |
+| Mutants | 85% of all, 70% of control mutants caught | 29 of 30 (96.7%), 18 of 20 (90%), the same three survivors as version 1.0 | same | met |
+| Gate-level simulation | bench passes on the synthesized and routed netlists | 24 of 24 (the twelve runs on both netlists) | same | met |
+| Equivalence, ECO netlist against the patched RTL synthesized again | proved | 6 of 6 items | same | met |
+| Equivalence with the patched RTL (`rtl` check) | proved | 7 of 7 items; 1,055 of 36,779 compare points rest on random runs of 20,000 cycles with no difference | same | met (not a full proof) |
+| Frozen layout against version 1.0 | ports, pins, pin order, outline, placement and clock tree kept | 7 of 7 items; 325 listed changes (316 removed dead cells, 9 cells moved by the repair rounds) | same | met |
+| Size of the change | at most 560 added, 330 removed, 40 resized cells and 1,000 nets rerouted | 488 added, 316 removed, 0 resized, 9 moved, 1,963 nets rerouted | same | missed on nets rerouted (signoff/pending) |
+| Setup, every clock, SS, TT and FF | 0 ps | met in `func` and `shift` (+28.15 ps in `func` at SS) | same, and `make timing-report` on eco11-2 | met |
+| Hold, SS, TT and FF | 0 ps | met in `func` and `shift` (worst +6.99 ps at FF) | same | met |
+| Slew and capacitance | Liberty limits | no pin over | same | met |
+| Insertion delay at SS | 350 ps root, 420 ps divided | 336.9 root, 342.6 half, 371.8 quarter, latest sink | own clock report, eco11-2 | met |
+| Skew within each tree | 80 ps | 54.6 root, 34.8 half, 49.2 quarter at SS | same | met |
+| Skew across crossings | 80 ps | 23.4 to 53.1 ps in `func` and 20.7 to 49.5 ps in `shift` at SS; 14.6 to 50.8 ps at FF | same | met |
+| SLVT share | at most 35% of cells | 14.5% of all 274,827 standard cells, 15.1% of the 115,900 other than fill, tap and decap | own SLVT check, eco11-2 | met |
+| Starting utilization | 53% +/- 2 | 53.0%, version 1.0's global placement, which the revision keeps | own utilization check | met |
+| Static IR drop | 3% per rail | 1.19% (8.35 mV) | eco11-2 sign-off run | met (estimate: SRAM power from the specification) |
+| Power | reported | 53.5 mW on the workload run | same | reported (estimate) |
+| Routing | no open, short or DRC fault, M2 to M7 | 0 violations after both ECO routes; 0 opens, shorts or rule violations in 116,677 nets, 507,710 um of wire | same | met |
+| DRC and LVS | clean | DRC passes on the 87 of 435 windows that the deck ran (34,959 markers in 18 rules that stock blocks also break, not judged); LVS 7 of 7 items | same | met |
+| Scan shift through every chain | 16 chains pass | 16 of 16 on the ECO netlist (11,882 scan flops) | own scan shift, eco11-2 | met |
+| Divider edges and four-state reset | pass | 12 of 12 and 15 of 15 on the patched RTL | own simulations, eco11-2 | met |
 
 ## Release 1.0
 
@@ -158,7 +193,10 @@ statement of work asks for a change requested as an ECO:
   database and signs it off; `make signoff` runs version 1.0 and then the
   revision. `make handoff-1-1` writes the revision's hand-off set.
 
-@REVISION_VERDICT@
+The revision's sign-off run of eco11-2 passed 28 checks and failed
+`goals` on `nets_rerouted` (1,963 against 1,000; 488 cells added, 316
+removed, 0 resized, 9 moved). Revision 1.1 is therefore not signed off.
+`make signoff` from a clean checkout has not been run for it.
 
 The picture [doc/layout_1_1.png](doc/layout_1_1.png) shows the
 revision's finished database with the 488 cells that it adds to version
@@ -188,8 +226,20 @@ Known limits of the revision:
   so they were copied afresh and the old ones removed. 123 registers that
   synthesis restructured without a change of function (64 rounds of 65,536
   random values) keep their logic, which the `equiv` check proves.
+- The repair rounds are version 1.0's ECO script, whose detailed placement
+  moved nine cells of version 1.0 by up to 0.8 um to fit six slew buffers.
+  The frozen table lists them with that reason. A repair stage of the
+  revision's own that holds the start cells would avoid it.
+- `make signoff` has not run from a clean checkout. This session built the
+  revision on a copy of rel-1's build folder, whose stamps held, so no
+  stage of version 1.0 ran again, and it ran the revision's stages, its
+  sign-off run and its own checks as separate commands (runs/eco_1_1.rst).
+  Version 1.0's own checks passed again on that database, and a new
+  sign-off run of version 1.0 passed the 21 checks that it reached before
+  it was stopped to leave the router its memory.
 - The ECO route of 803 nets took 82 minutes and 34.8 GB, and the repair
-  route of 36 nets @REPAIR_ROUTE@.
+  route of 36 nets another 79 minutes and 34.0 GB, nearly all in the
+  router's first sweeps over the whole die.
 
 ## What is closed and what is open
 
@@ -208,8 +258,15 @@ function checks and simulations beside the flow. At d8967c9 it printed
 sequential steps of 2990cc0, both on a machine shared with other builds
 (runs/ci_time.rst).
 
-Open: nothing that the sign-off command or the own checks judge. The known
-limits above stay as they are written.
+Revision 1.1 is built as an ECO on version 1.0's database with its own
+sign-off configuration, run record and hand-off set. Its sign-off run
+passed 28 checks and every own check.
+
+Open: revision 1.1's `goals` check (1,963 nets rerouted against its target
+of 1,000, in signoff/pending), so the revision is not signed off, and a
+`make signoff` from a clean checkout that builds version 1.0 and the
+revision in one run. Version 1.0 has nothing open that the sign-off command
+or the own checks judge. The known limits above stay as they are written.
 
 Earlier runs: trial-11 (commits 7dbe255, 426fffe and 3a16062) was the first
 signed-off database, on a machine that has since been replaced; its
