@@ -60,22 +60,30 @@ $(R)/9_patch.odb: $(R)/stamps/patch
 	  $(OPENROAD) flow/eco_functional.tcl 2>&1 | tee $(R)/logs/9_patch.log
 	@test -s $@
 
-# Repair rounds and route, as for version 1.0's ECO stage
-$(R)/stamps/eco: $(R)/9_patch.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/$(DESIGN)/eco.tcl $(COMMON) $(SDC) FORCE
+# Repair rounds and route
+# The rounds are version 1.0's (flow/eco.tcl), with the cells that they
+# neither add nor resize held (flow/eco_locked.tcl). The route holds every
+# kept wire and routes only the nets that the patch and the rounds changed
+# (flow/eco_held_route.tcl).
+# The held route runs at its own thread count, pinned so that it repeats.
+# At six threads, on the edited database of run eco11-2 with every cell
+# kept, its router peaked near 10 GB and routed 803 nets in 64 minutes, which
+# lets it run beside version 1.0's sign-off run in make signoff.
+HELD_ROUTE_THREADS := 6
+HELD_ROUTE_OPENROAD := openroad -no_init -no_splash -exit -threads $(HELD_ROUTE_THREADS)
+R_ECO_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/eco_locked.tcl flow/$(DESIGN)/eco.tcl \
+  flow/eco_held_route.sh flow/eco_held_route.tcl flow/eco_held_def.py
+$(R)/stamps/eco: $(R)/9_patch.odb $(R_ECO_SCRIPTS) $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(R)/9_eco.odb: $(R)/stamps/eco
 	BUILD_DIR=$(R) EXTRACT_IN=9_patch EXTRACT_OUT=9_eco_fast $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_eco_fast_extract.log
-	BUILD_DIR=$(R) FLOW_CORNERS=fast ECO_IN=9_patch ECO_OUT=9_eco_fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_eco_fast.log
+	BUILD_DIR=$(R) FLOW_CORNERS=fast ECO_IN=9_patch ECO_OUT=9_eco_fast $(OPENROAD) flow/eco_locked.tcl 2>&1 | tee $(R)/logs/9_eco_fast.log
 	BUILD_DIR=$(R) EXTRACT_IN=9_eco_fast EXTRACT_OUT=9_eco_shift $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_eco_shift_extract.log
-	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_SDC=constraints/shift.sdc ECO_IN=9_eco_fast ECO_OUT=9_eco_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_eco_shift.log
+	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_SDC=constraints/shift.sdc ECO_IN=9_eco_fast ECO_OUT=9_eco_shift $(OPENROAD) flow/eco_locked.tcl 2>&1 | tee $(R)/logs/9_eco_shift.log
 	BUILD_DIR=$(R) EXTRACT_IN=9_eco_shift EXTRACT_OUT=9_eco_edited $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_eco_edited_extract.log
-	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_ROUTE=1 ECO_IN=9_eco_shift ECO_OUT=9_eco_edited $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_eco.log
-	for run in 1 2 3; do \
-	  rc=0; \
-	  BUILD_DIR=$(R) ECO_ROUTE_IN=9_eco_edited ECO_OUT=9_eco ECO_ROUTE_RUN=$$run $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(R)/logs/9_eco_route_$$run.log || rc=$$?; \
-	  if [ $$rc -eq 0 ]; then break; fi; \
-	  if [ $$rc -ne 3 ]; then exit $$rc; fi; \
-	done
+	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_ROUTE=1 ECO_IN=9_eco_shift ECO_OUT=9_eco_edited $(OPENROAD) flow/eco_locked.tcl 2>&1 | tee $(R)/logs/9_eco.log
+	BUILD_DIR=$(R) THREADS=$(HELD_ROUTE_THREADS) OPENROAD="$(HELD_ROUTE_OPENROAD)" PYTHON=$(PYTHON) \
+	  bash flow/eco_held_route.sh 9_eco_edited 9_eco
 	@test -s $@
 
 # Repair rounds again on the routed patch
@@ -84,21 +92,17 @@ $(R)/9_eco.odb: $(R)/stamps/eco
 # six pins of one new net over the slew limit (0.331 ns against 0.32 ns at
 # SS), so the same rounds run again on extracted parasitics and route what
 # they change.
-$(R)/stamps/repair: $(R)/9_eco.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/$(DESIGN)/eco.tcl $(COMMON) $(SDC) FORCE
+$(R)/stamps/repair: $(R)/9_eco.odb $(R_ECO_SCRIPTS) $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(R)/9_repair.odb: $(R)/stamps/repair
 	BUILD_DIR=$(R) EXTRACT_IN=9_eco EXTRACT_OUT=9_repair_fast $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_repair_fast_extract.log
-	BUILD_DIR=$(R) FLOW_CORNERS=fast ECO_IN=9_eco ECO_OUT=9_repair_fast $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_repair_fast.log
+	BUILD_DIR=$(R) FLOW_CORNERS=fast ECO_IN=9_eco ECO_OUT=9_repair_fast $(OPENROAD) flow/eco_locked.tcl 2>&1 | tee $(R)/logs/9_repair_fast.log
 	BUILD_DIR=$(R) EXTRACT_IN=9_repair_fast EXTRACT_OUT=9_repair_shift $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_repair_shift_extract.log
-	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_SDC=constraints/shift.sdc ECO_IN=9_repair_fast ECO_OUT=9_repair_shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_repair_shift.log
+	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_SDC=constraints/shift.sdc ECO_IN=9_repair_fast ECO_OUT=9_repair_shift $(OPENROAD) flow/eco_locked.tcl 2>&1 | tee $(R)/logs/9_repair_shift.log
 	BUILD_DIR=$(R) EXTRACT_IN=9_repair_shift EXTRACT_OUT=9_repair_edited $(OPENROAD) flow/extract.tcl 2>&1 | tee $(R)/logs/9_repair_edited_extract.log
-	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_ROUTE=1 ECO_IN=9_repair_shift ECO_OUT=9_repair_edited $(OPENROAD) flow/eco.tcl 2>&1 | tee $(R)/logs/9_repair.log
-	for run in 1 2 3; do \
-	  rc=0; \
-	  BUILD_DIR=$(R) ECO_ROUTE_IN=9_repair_edited ECO_OUT=9_repair ECO_ROUTE_RUN=$$run $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(R)/logs/9_repair_route_$$run.log || rc=$$?; \
-	  if [ $$rc -eq 0 ]; then break; fi; \
-	  if [ $$rc -ne 3 ]; then exit $$rc; fi; \
-	done
+	BUILD_DIR=$(R) FLOW_CORNERS=slow ECO_ROUTE=1 ECO_IN=9_repair_shift ECO_OUT=9_repair_edited $(OPENROAD) flow/eco_locked.tcl 2>&1 | tee $(R)/logs/9_repair.log
+	BUILD_DIR=$(R) THREADS=$(HELD_ROUTE_THREADS) OPENROAD="$(HELD_ROUTE_OPENROAD)" PYTHON=$(PYTHON) \
+	  bash flow/eco_held_route.sh 9_repair_edited 9_repair
 	@test -s $@
 
 $(R)/stamps/final: $(R)/9_repair.odb flow/finish.tcl $(COMMON) $(SDC) FORCE

@@ -20,9 +20,10 @@ gds = "build/arabis_rng_1_1/$stage.gds"
 [frozen]
 start = "build/arabis_rng/10_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO on the released version 1.0 database. The first 316 names are the old logic of the changed registers, which the patch leaves without a load and removes (reports/9_patch_removed.txt of the revision's build). The last nine, all within 1.5 um of (90, 110) um, were moved by up to 0.8 um when the repair rounds legalized their six slew buffers, because those rounds are version 1.0's ECO script, whose detailed placement does not hold the other cells (runs/eco_1_1.rst)"
+reason = "functional ECO on the released version 1.0 database. The 316 names are the old logic of the changed registers, which the patch leaves without a load and removes (reports/9_patch_removed.txt of the revision's build)."
 # The removed cells are written by scripts/frozen_except.py from the patch
-# stage's list, and the nine moved cells at the end are added by hand.
+# stage's list. The repair rounds hold every other cell (flow/eco_locked.tcl),
+# so no cell of version 1.0 moves.
 except = [
   "_172929_", "_172931_", "_172934_", "_172936_", "_172937_", "_172938_",
   "_172939_", "_172940_", "_172941_", "_172942_", "_172943_", "_172946_",
@@ -76,9 +77,7 @@ except = [
   "_173301_", "_173302_", "_173303_", "_173304_", "_183150_", "_183151_",
   "_183181_", "_183182_", "_183183_", "_199957_", "_199958_", "_199959_",
   "_199960_", "_199961_", "_199962_", "_199963_", "_199964_", "_199965_",
-  "_199966_", "_199967_", "_200297_", "_200298_",
-  # moved by the repair rounds of run eco11-2
-  "_177269_", "_177271_", "_177278_", "_198641_", "_198645_", "_198646_", "_198651_", "_200036_", "_200037_"
+  "_199966_", "_199967_", "_200297_", "_200298_"
 ]
 
 # Runs of the counter clear
