@@ -38,10 +38,13 @@ final: $(B)/10_final.odb
 # Stage stamps
 # A stamp holds a hash of its stage's inputs and is rewritten only when that
 # hash changes, so a stage reruns only when the content of an input changes.
+# Each make writes its own temporary file, since make signoff runs two makes
+# that both check version 1.0's stamps.
 define stamp
 	@mkdir -p $(@D) $(B)/logs
-	@{ echo "$(DESIGN) $(VERILOG_FILES)"; cat $(filter-out FORCE,$^); } | sha1sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); \
+	{ echo "$(DESIGN) $(VERILOG_FILES)"; cat $(filter-out FORCE,$^); } | sha1sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv -f $$new $@; fi
 endef
 
 # Runs one OpenROAD stage script with its log.
