@@ -27,12 +27,15 @@ set open_file $objects/${name}_open.txt
 set routes_file $objects/${name}_routes.txt
 set failed_file $objects/${name}_failed.txt
 set held_route_iterations 8
-# The scratch route keeps only the cells near the open nets: those within
-# this many microns of an open net's cells, and every macro. Pin access
-# of all 275,000 cells took 10 minutes of each run at six threads on the
-# route of revision 1.1's patch. A new wire that leaves its net's window
-# stops the stage.
+# An open net's window is the box of its cells widened by this many
+# microns. With HELD_ROUTE_REACH set to a number, the scratch route keeps
+# only the macros and the cells within that reach of a window
+# (flow/eco_held_def.py), and a new wire that leaves its net's window stops
+# the stage. The flow keeps every cell ('all'): pin access of all 275,000
+# cells took 10 minutes of each run at six threads on the route of revision
+# 1.1's patch, and the cropped form has not yet routed a revision.
 set held_route_margin 20
+set held_route_cropped [expr {[info exists ::env(HELD_ROUTE_REACH)] && $::env(HELD_ROUTE_REACH) ne "all"}]
 
 proc read_list {path} {
   if {![file exists $path]} { return {} }
@@ -244,9 +247,10 @@ switch $step {
     }
     close $out
     set outside [lsort -unique $outside]
-    if {[llength $outside]} {
+    if {[llength $outside] && $held_route_cropped} {
       stage_error "ECO: [llength $outside] nets routed outside their windows, where cells were left out: [join $outside { }]"
     }
+    puts "ECO: [llength $outside] nets routed outside their windows"
     puts "ECO: routes written to $routes_file"
     if {$violations} { exit 3 }
   }
