@@ -229,3 +229,15 @@ for real in the third lane run. CI with THREADS and SIGNOFF_JOBS unset (8 and
 holds no ASAP7 platform. With ``env -i`` and no FLOW_HOME it printed
 ``missing kit: no platforms/asap7 under FLOW_HOME ''`` and
 ``0 passed, 1 failed`` and exited 1.
+
+CI at 8085973
+=============
+
+``.ci/run`` with an empty HOME on a fresh clone at commit 8085973
+(THREADS=4, under ``nice -n 19``), beside a version 1.0 build at eight
+threads on the same machine, printed ``7 passed, 0 failed`` in 1,395 s
+(23.3 minutes). The seventh step is the lock, design and bench checks of
+revision 1.1's patched sources (``make bench-1-1``, 89 s). Step times:
+placement 1,223 s, early run 172 s, floorplan targets 10 s, function checks
+and mutants 380 s, revision 1.1's function checks 89 s, divider edges and
+four-state reset 1 s. The flow lane is the whole of the time, as before.
