@@ -4,7 +4,8 @@
 # and PYTHON set, and HELD_ROUTE_REACH (um, or 'all' by default) for the
 # cells that the scratch route keeps (flow/eco_held_def.py). A scratch route that ends with violations (code 3) leaves
 # the nets in them open in a database of its run, NAME_held_RUN, which the
-# next run routes; there are three runs at most.
+# next run routes; there are five runs at most, as the Tcl script's
+# held_route_runs.
 set -euo pipefail
 input=$1
 name=$2
@@ -19,7 +20,7 @@ step() {
 }
 
 current=$input
-for run in 1 2 3; do
+for run in 1 2 3 4 5; do
   step export
   if [ ! -s "$objects/${name}_open.txt" ]; then
     # Nothing was edited: the input goes on unchanged.
@@ -37,5 +38,5 @@ for run in 1 2 3; do
   if [ $rc -eq 0 ]; then exit 0; fi
   current=${name}_held_$run
 done
-echo "ECO: held route did not end in three runs"
+echo "ECO: held route did not end in five runs"
 exit 1

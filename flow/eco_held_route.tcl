@@ -6,7 +6,7 @@
 # and it took 82 minutes a route. This stage routes the open nets in a
 # scratch database in which every kept net is a special net, whose wires the
 # router treats as fixed, and copies the new wires into the ECO database.
-# flow/eco_held_route.sh runs its three steps (HELD_STEP) up to three times:
+# flow/eco_held_route.sh runs its three steps (HELD_STEP) up to five times:
 #   export   the ECO database as DEF, the list of open nets and the routing
 #            layers' widths
 #   scratch  the held DEF (flow/eco_held_def.py) routed in a session of its
@@ -27,6 +27,10 @@ set open_file $objects/${name}_open.txt
 set routes_file $objects/${name}_routes.txt
 set failed_file $objects/${name}_failed.txt
 set held_route_iterations 8
+# Runs at most: on revision 1.1's patch (run rel-1.1) the open nets went
+# 803, 97, 6 and 2, and three runs left one short between two nets of the
+# third run, which a fourth routes together.
+set held_route_runs 5
 # An open net's window is the box of its cells widened by this many
 # microns. With HELD_ROUTE_REACH set to a number, the scratch route keeps
 # only the macros and the cells within that reach of a window
@@ -151,7 +155,7 @@ switch $step {
     set failed {}
     set released 0
     if {$violations} {
-      if {$run >= 3} { stage_error "ECO: $violations violations in held route run $run, the last" }
+      if {$run >= $held_route_runs} { stage_error "ECO: $violations violations in held route run $run, the last" }
       set handle [open $build/reports/${name}_held_drc_$run.rpt]
       set report [read $handle]
       close $handle
