@@ -220,3 +220,14 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 after both ECO routes; SIGNOFF FAIL, 28 passed, goals failed on 1,963 nets rerouted
      - eco_1_1.rst
+   * - rel-1.1
+     - 46dbd0d for synthesis to the power grid (``make all``), then ``make signoff`` at 2065e5e on the same fresh clone, with 8085973's held route scripts pulled before the revision's stages ran; 18307cc for the revision's held route from its third run
+     - version 1.0: placement to detailed routing, ECO rounds and ECO route (28 nets, one run), 10_final, sign-off run and own checks: SIGNOFF PASS, 28 passed, record 20 of 20. Revision 1.1: patch, locked rounds (1 hold buffer), held route of 803 nets stopped after its third run on one short, continued by hand with the five-run limit
+     - 107,360 (sign-off figure ``synth_cells``), 115,726 cells other than fill, tap and decap
+     - 14,771 standard cells (sign-off figure)
+     - sign-off setup met at SS, TT and FF in both modes (+30.7 func SS)
+     - 0.0
+     - sign-off: met in both modes at every corner (worst +6.21)
+     - none
+     - 0 after detailed routing (499,138 um) and after the ECO route
+     - eco_1_1.rst

@@ -292,3 +292,160 @@ version 1.0's three survivors. Coverage: 97.4% lines, 97.2% branches.
 Not run in this session: ``make signoff`` from a clean checkout, and a
 whole sign-off run of version 1.0 (a new run passed the 21 checks that it
 reached before it was stopped for memory; rel-1's release run stands).
+
+Held route
+==========
+
+Both ECO routes of eco11-2 ran the detailed router on the ECO database
+itself. Its repair steps rip up every net beside a violation, kept nets
+too, so the frozen check counted 1,963 rerouted nets for 803 open ones.
+The closing notes of the sign-off command name the way to hold the other
+wires: in a scratch session from the DEF, make each held net special, with
+its shapes as special wires, route the changed nets, and splice their
+wiring back. ``flow/eco_held_route.tcl``, ``flow/eco_held_def.py`` and
+``flow/eco_held_route.sh`` do that (commit 30e8ba2):
+
+- export: the ECO database as DEF, the list of open nets (regular nets
+  without wires with two pins or more), the routing layers' widths, each
+  open net's window (the box of its pins widened by 20 um) and the macros.
+- ``eco_held_def.py``: every routed net that is not open moves from NETS
+  to SPECIALNETS. Each segment becomes a special wire of the layer's width
+  with the same end points and an explicit end extension (half the width
+  where the regular wire had none), each via stays, each RECT patch becomes
+  a special wire along its longer side. The clock nets' nondefault rule is
+  dropped, so the router keeps the default spacing to them.
+- scratch: the held DEF is read in a session of its own and routed
+  (``global_route``, ``detailed_route -droute_end_iter 8``). The router
+  cannot move special wiring, so it routes the open nets around the kept
+  ones. The new wires go to a route file as wire-decoder operations.
+- import: the route file's wires are encoded on the open nets of the ECO
+  database. A route that ends with violations names the nets in them: the
+  open ones lose their new wires and the kept ones lose theirs, and the next
+  run (three at most) routes them with every clean wire held.
+
+The import was checked on 3,000 routed nets of version 1.0, whose wires
+were decoded, re-encoded on a copy and compared: the copy was the same
+bit for bit. The special wiring that the scratch session reads back equals
+the shapes of the regular wiring that it replaces.
+
+A trial on eco11-2's edited database (the 803 open nets of the first ECO
+route, every cell kept, six threads):
+
+::
+
+    run 1: 803 open nets, pin access 10.4 min,
+           violations 2525, 666, 556, 178, 121, 101, 83, 77 (8 iterations)
+           97 nets left open for run 2, 45 of them kept nets let go
+    run 2: 97 nets, 668 ... 2 violations
+    run 3: 4 nets, 0 violations
+    import: every open net routed, 0 antenna violations
+
+It took 64 minutes at a router peak near 10 GB, against 82 minutes and
+34.8 GB for eco11-1's route of the same nets, and let go about 47 kept
+nets against 1,963 - 637 = 1,326. A scratch DEF cropped to the cells near
+the open nets read back correctly but was not routed, so the flow keeps
+every cell (``HELD_ROUTE_REACH`` unset).
+
+The repair rounds of the revision now hold every cell that they neither
+add nor resize (``flow/eco_locked.tcl``): the detailed placer sees those
+cells LOCKED and only new and resized cells move. A small test in
+OpenROAD (two held inverters and one overlapping free one) left the held
+cells in place and moved the free one. The nine moved cells of eco11-2 are
+therefore no longer listed under ``except``.
+
+Run rel-1.1: version 1.0 and the revision from a fresh clone
+===========================================================
+
+A fresh clone of commit 46dbd0d on a replaced machine, whose cache held no
+build, ran ``make all`` at THREADS=8 from 14:13 UTC. It was stopped at
+14:26, five minutes into placement, once the revision's held route and the
+concurrent ``make signoff`` were committed (2065e5e): the clone was pulled to
+that commit and ``make signoff`` started at 14:26 from the stamps that
+``make all`` had left (synthesis, floorplan, power grid). The revision's
+synthesis was built beside it, by ``make build/arabis_rng_1_1/1_synth.v``,
+in 5 minutes. The clone was pulled to 8085973 (held route scripts only,
+before any revision stage ran).
+
+Version 1.0
+-----------
+
+Placement to ``10_final`` took 214 minutes (14:26 to 18:00), 91 of them in
+detailed routing (peak 36.6 GB), which ended with 0 violations and
+499,138 um of wire and 1,070,214 vias: the same wire length as the rebuild
+on another machine that the release's follow-up reports. The ECO rounds
+added their hold and slew buffers and the ECO route of 28 nets ended clean
+in one run (229, 53, 0 violations). Then, in ``make signoff``:
+
+::
+
+    SIGNOFF PASS arabis_rng: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed
+    figures: ... cell_area_um2=14771 wire_length_um=4.9915e+05 power_mw=53.476
+             setup_slack_ns=0.030693 hold_slack_ns=0.006211 timed_endpoints=49538
+
+    divider_edges: 12 passed, 0 failed
+    reset_xcheck: 15 passed, 0 failed
+    clock_report: 40 passed, 0 failed (10_final.odb)
+    PASS SLVT share 14.4% of 274938 standard cells (limit 35%, 39639 SLVT)
+    PASS starting utilization 53.0% (target 53% +/- 2, cells 13670 um2, 12 macros 6496 um2, core 38071 um2)
+    scan_shift: 16 passed, 0 failed
+
+The clock report read 336.5 ps root, 342.1 ps half and 364.7 ps quarter
+insertion at SS and crossings of 24.4 to 49.0 ps in ``func`` at SS, as the
+release's rebuild did. The version 1.0 sign-off run took 33 minutes beside
+the revision's stages.
+
+Revision 1.1
+------------
+
+``make signoff`` built the revision in the background from 18:00:
+
+::
+
+    eco_patch: 12165 registers and outputs, 174 restructured, 51 changed;
+               51 pins rewired, 481 cells and 481 nets to add, 0 problems
+    ECO: 481 cells added
+    ECO: 316 dead cells removed
+    ECO: hold -14.3 ps, setup 190.0 ps, 0 slew and capacitance misses     (func, FF)
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    ECO: 115891 cells held in the detailed placement
+    ECO: hold 16.2 ps, setup 4289.6 ps, 0 slew and capacitance misses     (shift, SS)
+    ECO: hold 25.7 ps, setup 30.7 ps, 0 slew and capacitance misses       (func, SS)
+
+The held route then ran from 18:16 at six threads, every cell kept:
+
+::
+
+    run 1: 803 open nets; 2403, 631, 599, 218, 111, 100, 78, 70, 69 violations
+           97 nets in violations, 47 of them held (3 clock leaf nets among them)
+           26 minutes, peak 10.6 GB
+    run 2: 97 nets; 656, 213, 139, 33, 14, 14, 11, 11, 10 violations
+           6 nets in violations, 3 of them held; 16 minutes, peak 8.1 GB
+    run 3: 6 nets; 103, 41, 15, 4, 4, 1, 1, 1 violations
+           FLOW ERROR: ECO: 1 violations in held route run 3, the last
+
+The one violation left was an M2 short between ``eco_3_y``, a new net, and
+``_003549_``, a kept net that run 1 had let go and run 2 had routed again.
+Three runs were the limit, so the stage stopped, and ``make signoff`` ended
+at 19:13 with exit 2 after version 1.0's checks, printing that the
+revision did not build. The runs converge (803, 97, 6 nets), so the
+limit became five (commit 18307cc) and the stage went on by hand from
+``9_eco_held_2``, the database that run 3 started from, with the committed
+scripts and the same loop as ``flow/eco_held_route.sh`` (runs 3, 4 and 5):
+
+::
+
+    run 3: 6 nets, the same 1 violation; 2 nets left open, 1 held net let go
+    run 4: 2 nets; 22, 1, 0 violations
+    ECO: wires of 2 nets from held route run 4
+    [INFO ANT-0002] Found 0 net violations.
+
+A held net is any net with wires in the run's scratch DEF, so the new nets
+that an earlier run routed count among them. The held route took 72
+minutes in all (18:16 to 19:28). ``make`` then
+refreshed the stage's stamp for the changed scripts
+(``make build/arabis_rng_1_1/stamps/eco``), the database was given a later
+date than the stamp, so that the rounds and runs 1 and 2 were not redone,
+and ``make signoff-1-1 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` went on from
+the repair rounds at 19:31. So the revision of this run did not come from
+one unbroken ``make signoff``.

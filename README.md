@@ -28,12 +28,20 @@ make applies to a copy in the build folder, so `rtl/` stays version 1.0's.
 
 ## Targets and measured results
 
-Version 1.0 is signed off and released (commit 2990cc0). **Revision 1.1 is
-not signed off**: its sign-off run (eco11-2 at commit 1de65b0) ended in
-`SIGNOFF FAIL arabis_rng-rev1_1: 28 passed; failed: goals`, on one item,
-1,963 nets rerouted against the revision's own target of 1,000, which
-stands in signoff/pending with its cause. Every other check and every own
-check of the revision passed.
+Version 1.0 is signed off and released (commit 2990cc0), and a fresh clone
+rebuilt it in run rel-1.1 (`make signoff` at 2065e5e on this machine):
+`SIGNOFF PASS arabis_rng: 28 passed`, record 20 of 20, every own check
+passed, setup +30.7 ps in `func` at SS, hold +6.21 ps, 499,138 um of wire
+(runs/eco_1_1.rst). **Revision 1.1 is not signed off**: its last complete
+sign-off run (eco11-2 at commit 1de65b0) ended in `SIGNOFF FAIL
+arabis_rng-rev1_1: 28 passed; failed: goals`, on one item, 1,963 nets
+rerouted against the revision's own target of 1,000, which stands in
+signoff/pending with its cause. Every other check and every own check of
+the revision passed. The revision is being rebuilt in run rel-1.1 with an
+ECO route that holds every kept wire (the held route, runs/eco_1_1.rst),
+whose first ECO route let go 51 held nets (new nets of earlier runs among
+them) for 803 open ones; its repair
+rounds, route and sign-off run had not ended when this was written.
 
 ### Version 1.0
 
@@ -196,7 +204,8 @@ statement of work asks for a change requested as an ECO:
 The revision's sign-off run of eco11-2 passed 28 checks and failed
 `goals` on `nets_rerouted` (1,963 against 1,000; 488 cells added, 316
 removed, 0 resized, 9 moved). Revision 1.1 is therefore not signed off.
-`make signoff` from a clean checkout has not been run for it.
+Run rel-1.1, from a fresh clone, rebuilds it with the held route; its
+sign-off run had not ended when this was written.
 
 The picture [doc/layout_1_1.png](doc/layout_1_1.png) shows the
 revision's finished database with the 488 cells that it adds to version
@@ -226,20 +235,29 @@ Known limits of the revision:
   so they were copied afresh and the old ones removed. 123 registers that
   synthesis restructured without a change of function (64 rounds of 65,536
   random values) keep their logic, which the `equiv` check proves.
-- The repair rounds are version 1.0's ECO script, whose detailed placement
-  moved nine cells of version 1.0 by up to 0.8 um to fit six slew buffers.
-  The frozen table lists them with that reason. A repair stage of the
-  revision's own that holds the start cells would avoid it.
-- `make signoff` has not run from a clean checkout. This session built the
-  revision on a copy of rel-1's build folder, whose stamps held, so no
-  stage of version 1.0 ran again, and it ran the revision's stages, its
-  sign-off run and its own checks as separate commands (runs/eco_1_1.rst).
-  Version 1.0's own checks passed again on that database, and a new
-  sign-off run of version 1.0 passed the 21 checks that it reached before
-  it was stopped to leave the router its memory.
-- The ECO route of 803 nets took 82 minutes and 34.8 GB, and the repair
-  route of 36 nets another 79 minutes and 34.0 GB, nearly all in the
-  router's first sweeps over the whole die.
+- Run eco11-2's repair rounds moved nine cells of version 1.0 by up to
+  0.8 um to fit six slew buffers, and its frozen table listed them. The
+  rounds now hold every cell that they neither add nor resize
+  (`flow/eco_locked.tcl`), and the nine are off the list; no sign-off run
+  has yet judged a database built so.
+- Run eco11-2's ECO routes ripped up kept nets around their violations
+  (1,963 nets rerouted for 803 open ones, 82 and 79 minutes at about
+  35 GB). The held route (`flow/eco_held_route.tcl`) routes the open nets
+  in a scratch session in which every other net is special wiring, and
+  copies their wires back. In run rel-1.1 it routed the 803 nets in four
+  runs and 72 minutes at six threads (peak 10.6 GB), and let go 51 held
+  nets, three clock leaf nets among them, which it routed again. The
+  held wiring drops the clock nets' nondefault spacing, so the router keeps
+  only the default spacing to them. A scratch DEF cropped to the cells near
+  the open nets (`HELD_ROUTE_REACH`) was read back but has not routed a
+  revision, so the flow keeps every cell.
+- Run rel-1.1 did not build the revision in one unbroken `make signoff`.
+  The held route stopped on one short after its third run, the limit then;
+  with the limit raised to five the stage went on by hand from the
+  database of its second run, the stage's stamp was refreshed, and
+  `make signoff-1-1` went on from the repair rounds (runs/eco_1_1.rst).
+  Version 1.0's part of that `make signoff` ran whole from the fresh
+  clone's synthesis and power grid.
 
 ## What is closed and what is open
 
@@ -256,17 +274,24 @@ empty HOME on a fresh clone at commit 94b730b (THREADS=6), printed
 function checks and simulations beside the flow. At d8967c9 it printed
 `6 passed, 0 failed` in 33.7 minutes against 36.9 minutes for the
 sequential steps of 2990cc0, both on a machine shared with other builds
+At 8085973, with
+THREADS=4 beside a version 1.0 build, it printed `7 passed, 0 failed` in
+23.3 minutes, the seventh step being revision 1.1's function checks
 (runs/ci_time.rst).
 
 Revision 1.1 is built as an ECO on version 1.0's database with its own
-sign-off configuration, run record and hand-off set. Its sign-off run
-passed 28 checks and every own check.
+sign-off configuration, run record and hand-off set. Its last complete
+sign-off run (eco11-2) passed 28 checks and every own check.
 
-Open: revision 1.1's `goals` check (1,963 nets rerouted against its target
-of 1,000, in signoff/pending), so the revision is not signed off, and a
-`make signoff` from a clean checkout that builds version 1.0 and the
-revision in one run. Version 1.0 has nothing open that the sign-off command
-or the own checks judge. The known limits above stay as they are written.
+Open: revision 1.1's `goals` check (1,963 nets rerouted in eco11-2 against
+its target of 1,000, in signoff/pending), so the revision is not signed
+off. Run rel-1.1 rebuilds it with the held route and locked repair rounds;
+its repair, route, sign-off run and own checks had not ended when this was
+written. A `make signoff` from a clean checkout that builds version 1.0 and
+the revision in one unbroken run has not been done: in rel-1.1 version 1.0's
+part passed whole, and the revision's held route needed a fourth run by
+hand. Version 1.0 has nothing open that the sign-off command or the own
+checks judge. The known limits above stay as they are written.
 
 Earlier runs: trial-11 (commits 7dbe255, 426fffe and 3a16062) was the first
 signed-off database, on a machine that has since been replaced; its
