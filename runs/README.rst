@@ -231,3 +231,14 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 after detailed routing (499,138 um) and after the ECO route
      - eco_1_1.rst
+   * - rel-1.1 (revision 1.1)
+     - 2065e5e and 8085973 (patch, locked rounds, held route runs 1 to 3), 18307cc (held route runs 3 and 4 by hand, repair rounds and route, 10_final, sign-off run)
+     - functional patch (481 cells added, 316 removed), locked rounds (1 hold buffer, then 5 slew buffers in 3 nets), held routes of 803 and 8 nets, 10_final, ``make signoff-1-1 SIGNOFF_ARGS=--record``: SIGNOFF FAIL, 24 passed, failed routing, drc, lvs, goals open
+     - 105,560 (sign-off figure ``synth_cells`` of the patched copy); 487 added, 316 removed, 0 moved against rel-1.1's version 1.0
+     - 14,790 standard cells (sign-off figure)
+     - sign-off setup met in both modes at SS, TT and FF (+30.7 func SS)
+     - 0.0
+     - sign-off: met in both modes at every corner (worst +6.65)
+     - none
+     - 0 in the held routes' scratch sessions; sign-off: 205 corner spacings and 2 shorts; 1,173 nets rerouted
+     - eco_1_1.rst

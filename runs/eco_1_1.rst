@@ -449,3 +449,95 @@ date than the stamp, so that the rounds and runs 1 and 2 were not redone,
 and ``make signoff-1-1 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` went on from
 the repair rounds at 19:31. So the revision of this run did not come from
 one unbroken ``make signoff``.
+
+The repair rounds on the routed patch found three slew misses at SS
+(``RSZ-0038 Inserted 5 buffers in 3 nets``) with every other cell held
+(115,892), and nothing to mend at FF or in ``shift``. Their held route
+routed 8 open nets in one run with 0 violations, and ``10_final`` was
+written at 19:55.
+
+Sign-off run of rel-1.1's revision
+----------------------------------
+
+``make signoff-1-1 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` at commit
+18307cc, 20:00 to 20:45:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 805 s
+            note: placement: frozen.except allows 316 changes
+    FAIL  lvs          6 of 7 items passed, 1318 s
+            fail shorts: 2 shorts: clknet_leaf_69_root_clk_regs to eco_118_y on M2 at 87.910 109.809 um,
+                 eco_36_y to net9986 on M2 at 89.793 108.621 um
+    FAIL  drc          3 of 5 items passed, 2092 s
+            fail rule/M2.S.6: 37 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 60 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    FAIL  routing      3 of 9 items passed, 2386 s
+            fail rules/Corner_Spacing/M2: 64 ...  _000000_ and _000001_ at 73.577 117.009 um, ...
+            fail rules/Corner_Spacing/M3: 138 ... _003397_ and _013004_ at 138.771 23.323 um, ...
+            fail rules/Corner_Spacing/M4: 2, rules/Corner_Spacing/M7: 1, rules/Short/M2: 2, shorts: 2
+            fail nets_rerouted: 1173 (at most 1000) [open: ...]
+    figures: cells_added=487 cells_removed=316 cells_resized=0 cells_moved=0 nets_rerouted=1173
+             cell_area_um2=14790 wire_length_um=5.077e+05 power_mw=53.486
+             setup_slack_ns=0.030693 hold_slack_ns=0.006653
+    SIGNOFF FAIL arabis_rng-rev1_1 (not signed off): 24 passed; failed: routing, drc, lvs;
+      open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every other check passed: placement, size, structure, design, bench (17 of
+17), coverage (97.4% lines, 97.2% branches), grid, parasitics, electrical,
+slack (45 of 45), corners, crossings, equiv (6 of 6), macros, gatesim (24
+of 24), exceptions, constrained, clocks, sdc, power, rtl (7 of 7), mutants
+(29 of 30 and 18 of 20, version 1.0's three survivors), IR (1.19%). The
+lock check is not applicable in the clone, whose parent folder holds no
+lock; in the working checkout at 18307cc it passed for both configurations
+(``signoff run ... --only lock``: 2 of 2 and 1 of 1 items).
+
+What the held route gained and what it broke
+--------------------------------------------
+
+The frozen table passes with only the 316 removed cells listed: no cell of
+version 1.0 moved (``cells_moved=0``), so the locked rounds did what they
+were written for. Nets rerouted fell from 1,963 to 1,173, still over the
+revision's target of 1,000. Setup (+30.7 ps, ``func`` SS) is version 1.0's
+own figure, where eco11-2 had +28.1 ps, and hold is +6.65 ps.
+
+The held route broke the wiring. 169 of the 207 routing violations lie
+within (65 to 95, 100 to 137) um, where the patch is, and the rest are
+scattered. 88 of them name two nets with version 1.0's names (such as
+``_000000_`` and ``_000001_``). In 33 of those one net is among the nets
+that a held run named in its violations and routed again (``_000001_`` in
+run 1); the other 55 were not traced, since the list of run 1's open nets,
+637 of which keep version 1.0's names, is rewritten by each run.
+The scratch sessions reported 0 violations at their end, so the router's
+own check there did not see these corner spacings and shorts against the
+special wiring of the held nets. That is a reading of the names and of the
+reports, not a traced cause: whether the router skips corner-spacing and
+short checks against special wiring, or the wires copied back differ from
+those that the scratch route drew, has not been checked. The own
+check that the import repeats the route was made on version 1.0's nets
+(bit for bit on 3,000), not on the scratch route's new wires, whose RECT
+patches the import reads through ``getData``.
+
+Next, in this order: compare one violating net's wires in a saved scratch
+database with the imported ones; if they agree, run the real database's
+detailed router over the held route's result with the violations' nets
+only, and count the nets that it rips up against the target.
+
+Own checks of rel-1.1's revision
+--------------------------------
+
+``make -k own-checks-1-1`` in the same ``make signoff-1-1``:
+
+::
+
+    divider_edges: 12 passed, 0 failed
+    reset_xcheck: 15 passed, 0 failed
+    clock_report: 40 passed, 0 failed (10_final.odb)
+    PASS SLVT share 14.5% of 274816 standard cells (limit 35%, 39732 SLVT)
+    INFO SLVT share 15.1% of the 115897 other cells
+    PASS starting utilization 53.0% (target 53% +/- 2, cells 13670 um2, 12 macros 6496 um2, core 38071 um2)
+
+Insertion at SS in ``func``: 336.5 ps root, 342.1 ps half, 367.1 ps
+quarter (version 1.0: 364.7 ps quarter); skew 54.5, 34.4 and 44.2 ps;
+crossings 25.2 to 50.6 ps in ``func`` at SS, 22.3 to 47.1 ps in ``shift``
+at SS, 17.5 to 46.3 ps (``func``) and 15.5 to 44.0 ps (``shift``) at FF.

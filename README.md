@@ -32,16 +32,15 @@ Version 1.0 is signed off and released (commit 2990cc0), and a fresh clone
 rebuilt it in run rel-1.1 (`make signoff` at 2065e5e on this machine):
 `SIGNOFF PASS arabis_rng: 28 passed`, record 20 of 20, every own check
 passed, setup +30.7 ps in `func` at SS, hold +6.21 ps, 499,138 um of wire
-(runs/eco_1_1.rst). **Revision 1.1 is not signed off**: its last complete
-sign-off run (eco11-2 at commit 1de65b0) ended in `SIGNOFF FAIL
-arabis_rng-rev1_1: 28 passed; failed: goals`, on one item, 1,963 nets
-rerouted against the revision's own target of 1,000, which stands in
-signoff/pending with its cause. Every other check and every own check of
-the revision passed. The revision is being rebuilt in run rel-1.1 with an
-ECO route that holds every kept wire (the held route, runs/eco_1_1.rst),
-whose first ECO route let go 51 held nets (new nets of earlier runs among
-them) for 803 open ones; its repair
-rounds, route and sign-off run had not ended when this was written.
+(runs/eco_1_1.rst). **Revision 1.1 is not signed off**: its sign-off run
+in rel-1.1 (commit 18307cc) ended in `SIGNOFF FAIL arabis_rng-rev1_1: 24
+passed; failed: routing, drc, lvs; open: goals`. The ECO route that holds
+every kept wire (the held route) brought the nets rerouted from 1,963
+(eco11-2) to 1,173, still over the revision's target of 1,000, and left
+205 corner-spacing violations and two shorts, 169 of the 207 near the
+patch, which its own scratch route had not reported. All four stand in
+signoff/pending with their figures and causes. Every own check of the
+revision passed.
 
 ### Version 1.0
 
@@ -92,37 +91,37 @@ and the project's own checks. runs/README.rst has the run table.
 
 ### Revision 1.1
 
-Every figure below comes from run eco11-2 (runs/eco_1_1.rst): the
-revision's patch, repair rounds and routes built by `make eco-1-1` at
-commits 05a6351 (patch) and 151069a (repair) on rel-1's database, and
-judged at commit 1de65b0 by `signoff run signoff/arabis_rng_1_1.toml
---record` and `make own-checks-1-1`. Where a figure differs from version
-1.0's, the version 1.0 figure is in the table above.
+Every figure below comes from run rel-1.1 (runs/eco_1_1.rst): the
+revision built on that run's version 1.0 database by `make signoff` at
+2065e5e and, after its held route was continued by hand, by
+`make signoff-1-1 SIGNOFF_ARGS=--record` at commit 18307cc, with
+`make own-checks-1-1` in the same command. Where a figure differs from
+version 1.0's, the version 1.0 figure is in the table above.
 
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Block testbench | every run passes | 12 of 12 runs (17 of 17 items) on the patched RTL, and the five counter-clear runs of the extra bench | eco11-2 sign-off run (1de65b0) | met |
+| Block testbench | every run passes | 12 of 12 runs (17 of 17 items) on the patched RTL, and the five counter-clear runs of the extra bench | rel-1.1 revision sign-off run (18307cc) | met |
 | Coverage | 90% lines and branches | 97.4% lines, 97.2% branches with the extra bench | same | met |
 | Mutants | 85% of all, 70% of control mutants caught | 29 of 30 (96.7%), 18 of 20 (90%), the same three survivors as version 1.0 | same | met |
 | Gate-level simulation | bench passes on the synthesized and routed netlists | 24 of 24 (the twelve runs on both netlists) | same | met |
 | Equivalence, ECO netlist against the patched RTL synthesized again | proved | 6 of 6 items | same | met |
-| Equivalence with the patched RTL (`rtl` check) | proved | 7 of 7 items; 1,055 of 36,779 compare points rest on random runs of 20,000 cycles with no difference | same | met (not a full proof) |
-| Frozen layout against version 1.0 | ports, pins, pin order, outline, placement and clock tree kept | 7 of 7 items; 325 listed changes (316 removed dead cells, 9 cells moved by the repair rounds) | same | met |
-| Size of the change | at most 560 added, 330 removed, 40 resized cells and 1,000 nets rerouted | 488 added, 316 removed, 0 resized, 9 moved, 1,963 nets rerouted | same | missed on nets rerouted (signoff/pending) |
-| Setup, every clock, SS, TT and FF | 0 ps | met in `func` and `shift` (+28.15 ps in `func` at SS) | same, and `make timing-report` on eco11-2 | met |
-| Hold, SS, TT and FF | 0 ps | met in `func` and `shift` (worst +6.99 ps at FF) | same | met |
+| Equivalence with the patched RTL (`rtl` check) | proved | 7 of 7 items | same | met |
+| Frozen layout against version 1.0 | ports, pins, pin order, outline, placement and clock tree kept | 7 of 7 items; the 316 removed dead cells listed, no cell moved | same | met |
+| Size of the change | at most 560 added, 330 removed, 40 resized cells and 1,000 nets rerouted | 487 added, 316 removed, 0 resized, 0 moved, 1,173 nets rerouted | same | missed on nets rerouted (signoff/pending) |
+| Setup, every clock, SS, TT and FF | 0 ps | met in `func` and `shift` (+30.7 ps in `func` at SS) | same | met |
+| Hold, SS, TT and FF | 0 ps | met in `func` and `shift` (worst +6.65 ps) | same | met |
 | Slew and capacitance | Liberty limits | no pin over | same | met |
-| Insertion delay at SS | 350 ps root, 420 ps divided | 336.9 root, 342.6 half, 371.8 quarter, latest sink | own clock report, eco11-2 | met |
-| Skew within each tree | 80 ps | 54.6 root, 34.8 half, 49.2 quarter at SS | same | met |
-| Skew across crossings | 80 ps | 23.4 to 53.1 ps in `func` and 20.7 to 49.5 ps in `shift` at SS; 14.6 to 50.8 ps at FF | same | met |
-| SLVT share | at most 35% of cells | 14.5% of all 274,827 standard cells, 15.1% of the 115,900 other than fill, tap and decap | own SLVT check, eco11-2 | met |
-| Starting utilization | 53% +/- 2 | 53.0%, version 1.0's global placement, which the revision keeps | own utilization check | met |
-| Static IR drop | 3% per rail | 1.19% (8.35 mV) | eco11-2 sign-off run | met (estimate: SRAM power from the specification) |
+| Insertion delay at SS | 350 ps root, 420 ps divided | 336.5 root, 342.1 half, 367.1 quarter, latest sink | own clock report, rel-1.1 | met |
+| Skew within each tree | 80 ps | 54.5 root, 34.4 half, 44.2 quarter at SS | same | met |
+| Skew across crossings | 80 ps | 25.2 to 50.6 ps in `func` and 22.3 to 47.1 ps in `shift` at SS; 15.5 to 46.3 ps at FF | same | met |
+| SLVT share | at most 35% of cells | 14.5% of all 274,816 standard cells, 15.1% of the 115,897 other than fill, tap and decap | own SLVT check, rel-1.1 | met |
+| Starting utilization | 53% +/- 2 | 53.0%, version 1.0's global placement, which the revision keeps | own utilization check, rel-1.1 | met |
+| Static IR drop | 3% per rail | 1.19% (8.35 mV) | rel-1.1 revision sign-off run | met (estimate: SRAM power from the specification) |
 | Power | reported | 53.5 mW on the workload run | same | reported (estimate) |
-| Routing | no open, short or DRC fault, M2 to M7 | 0 violations after both ECO routes; 0 opens, shorts or rule violations in 116,677 nets, 507,710 um of wire | same | met |
-| DRC and LVS | clean | DRC passes on the 87 of 435 windows that the deck ran (34,959 markers in 18 rules that stock blocks also break, not judged); LVS 7 of 7 items | same | met |
-| Scan shift through every chain | 16 chains pass | 16 of 16 on the ECO netlist (11,882 scan flops) | own scan shift, eco11-2 | met |
-| Divider edges and four-state reset | pass | 12 of 12 and 15 of 15 on the patched RTL | own simulations, eco11-2 | met |
+| Routing | no open, short or DRC fault, M2 to M7 | 0 opens in 116,674 nets, 507,705 um of wire; 205 corner-spacing violations (M2, M3, M4, M7) and 2 shorts on M2 | same | missed (signoff/pending) |
+| DRC and LVS | clean | DRC: 37 M2.S.6 and 60 M3.S.6 corner-to-corner markers near the patch; LVS 6 of 7 items, 2 shorts | same | missed (signoff/pending) |
+| Scan shift through every chain | 16 chains pass | see runs/eco_1_1.rst | own scan shift, rel-1.1 | see the run record |
+| Divider edges and four-state reset | pass | 12 of 12 and 15 of 15 on the patched RTL | own simulations, rel-1.1 | met |
 
 ## Release 1.0
 
@@ -203,14 +202,16 @@ statement of work asks for a change requested as an ECO:
 
 The revision's sign-off run of eco11-2 passed 28 checks and failed
 `goals` on `nets_rerouted` (1,963 against 1,000; 488 cells added, 316
-removed, 0 resized, 9 moved). Revision 1.1 is therefore not signed off.
-Run rel-1.1, from a fresh clone, rebuilds it with the held route; its
-sign-off run had not ended when this was written.
+removed, 0 resized, 9 moved). Run rel-1.1 rebuilt it from a fresh clone
+with the held route and locked repair rounds: 24 checks passed, `frozen`
+with no moved cell, and `routing`, `drc` and `lvs` failed on the held
+route's corner spacings and two shorts, with 1,173 nets rerouted against
+1,000 (runs/eco_1_1.rst). Revision 1.1 is therefore not signed off.
 
-The picture [doc/layout_1_1.png](doc/layout_1_1.png) shows the
-revision's finished database with the 488 cells that it adds to version
-1.0 drawn 1 um larger in white (481 cells of the patch, one hold buffer and
-six slew buffers of the repair rounds). They sit between the APB block and
+The picture [doc/layout_1_1.png](doc/layout_1_1.png) shows run rel-1.1's
+finished database of the revision with the 487 cells that it adds to
+version 1.0 drawn 1 um larger in white (481 cells of the patch, one hold
+buffer and five slew buffers of the repair rounds). They sit between the APB block and
 ingress in the north-west, near the registers that they feed, with a few
 along the estimate banks.
 
@@ -238,15 +239,18 @@ Known limits of the revision:
 - Run eco11-2's repair rounds moved nine cells of version 1.0 by up to
   0.8 um to fit six slew buffers, and its frozen table listed them. The
   rounds now hold every cell that they neither add nor resize
-  (`flow/eco_locked.tcl`), and the nine are off the list; no sign-off run
-  has yet judged a database built so.
+  (`flow/eco_locked.tcl`), and the nine are off the list. In rel-1.1 the
+  frozen check found no moved cell.
 - Run eco11-2's ECO routes ripped up kept nets around their violations
   (1,963 nets rerouted for 803 open ones, 82 and 79 minutes at about
   35 GB). The held route (`flow/eco_held_route.tcl`) routes the open nets
   in a scratch session in which every other net is special wiring, and
   copies their wires back. In run rel-1.1 it routed the 803 nets in four
   runs and 72 minutes at six threads (peak 10.6 GB), and let go 51 held
-  nets, three clock leaf nets among them, which it routed again. The
+  nets, three clock leaf nets among them, which it routed again. Its
+  result broke the wiring: 205 corner spacings and two shorts that the
+  scratch route did not report, and 1,173 nets rerouted. The cause is not
+  traced (runs/eco_1_1.rst says what was read and what is next). The
   held wiring drops the clock nets' nondefault spacing, so the router keeps
   only the default spacing to them. A scratch DEF cropped to the cells near
   the open nets (`HELD_ROUTE_REACH`) was read back but has not routed a
@@ -280,14 +284,13 @@ THREADS=4 beside a version 1.0 build, it printed `7 passed, 0 failed` in
 (runs/ci_time.rst).
 
 Revision 1.1 is built as an ECO on version 1.0's database with its own
-sign-off configuration, run record and hand-off set. Its last complete
-sign-off run (eco11-2) passed 28 checks and every own check.
+sign-off configuration, run record and hand-off set. Its sign-off run in
+rel-1.1 passed 24 checks, and every own check that ran passed.
 
-Open: revision 1.1's `goals` check (1,963 nets rerouted in eco11-2 against
-its target of 1,000, in signoff/pending), so the revision is not signed
-off. Run rel-1.1 rebuilds it with the held route and locked repair rounds;
-its repair, route, sign-off run and own checks had not ended when this was
-written. A `make signoff` from a clean checkout that builds version 1.0 and
+Open: revision 1.1's `routing`, `drc` and `lvs` checks (the held route's
+205 corner spacings and two shorts) and its `goals` check (1,173 nets
+rerouted against 1,000), all in signoff/pending, so the revision is not
+signed off. A `make signoff` from a clean checkout that builds version 1.0 and
 the revision in one unbroken run has not been done: in rel-1.1 version 1.0's
 part passed whole, and the revision's held route needed a fourth run by
 hand. Version 1.0 has nothing open that the sign-off command or the own
