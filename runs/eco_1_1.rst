@@ -536,6 +536,10 @@ Own checks of rel-1.1's revision
     PASS SLVT share 14.5% of 274816 standard cells (limit 35%, 39732 SLVT)
     INFO SLVT share 15.1% of the 115897 other cells
     PASS starting utilization 53.0% (target 53% +/- 2, cells 13670 um2, 12 macros 6496 um2, core 38071 um2)
+    INFO 11882 scan flops in 16 chains
+    scan_shift: 16 passed, 0 failed
+
+``make signoff-1-1`` ended with exit 2, on the failed sign-off run.
 
 Insertion at SS in ``func``: 336.5 ps root, 342.1 ps half, 367.1 ps
 quarter (version 1.0: 364.7 ps quarter); skew 54.5, 34.4 and 44.2 ps;

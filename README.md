@@ -120,7 +120,7 @@ version 1.0's, the version 1.0 figure is in the table above.
 | Power | reported | 53.5 mW on the workload run | same | reported (estimate) |
 | Routing | no open, short or DRC fault, M2 to M7 | 0 opens in 116,674 nets, 507,705 um of wire; 205 corner-spacing violations (M2, M3, M4, M7) and 2 shorts on M2 | same | missed (signoff/pending) |
 | DRC and LVS | clean | DRC: 37 M2.S.6 and 60 M3.S.6 corner-to-corner markers near the patch; LVS 6 of 7 items, 2 shorts | same | missed (signoff/pending) |
-| Scan shift through every chain | 16 chains pass | see runs/eco_1_1.rst | own scan shift, rel-1.1 | see the run record |
+| Scan shift through every chain | 16 chains pass | 16 of 16 on the ECO netlist (11,882 scan flops) | own scan shift, rel-1.1 | met |
 | Divider edges and four-state reset | pass | 12 of 12 and 15 of 15 on the patched RTL | own simulations, rel-1.1 | met |
 
 ## Release 1.0
