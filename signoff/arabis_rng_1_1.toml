@@ -90,7 +90,8 @@ files = ["build/arabis_rng_1_1/src/model/arabis_model_pkg.sv", "build/arabis_rng
 plusargs = ["+test=counter_clear", "+test=clear_race", "+test=clear_saturated", "+test=clear_saturated_list",
             "+test=clear_reset"]
 
-# Size of the change, from the patch estimate with room for the repair rounds
+# Size of the change. The cell figures come from the patch estimate, with
+# room for the repair rounds.
 [[goal]]
 figure = "cells_added"
 max = 560
@@ -103,9 +104,17 @@ max = 330
 figure = "cells_resized"
 max = 40
 
+# nets_rerouted counts every net whose wiring differs from version 1.0's,
+# new and removed nets included. At the patch stage the frozen check counted
+# 637, the 316 removed nets and 321 kept nets whose pins change, because the
+# 481 new nets had no wires yet; routed, the patch itself therefore reroutes
+# 1,118 nets, and 1,124 with the repair rounds' buffers on run rel-1.1. The
+# first target, 1,000, was set from the 637 and left the new nets out, and
+# run rel-1.1 missed it with 1,173. The target is that floor with room for
+# 76 kept nets that the held route lets go (49 on run rel-1.1).
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1200
 
 [[mode]]
 name = "func"
