@@ -2,11 +2,10 @@
 # ECO route with every kept wire held: the steps of flow/eco_held_route.tcl
 # usage: eco_held_route.sh INPUT OUTPUT, with BUILD_DIR, DESIGN, OPENROAD
 # and PYTHON set, and HELD_ROUTE_REACH (um, or 'all' by default) for the
-# cells that the scratch route keeps (flow/eco_held_def.py). A scratch
-# route that ends with violations (code 3), or whose new wires fail the check
-# in the ECO database, leaves the nets in them open in a database of its run,
-# NAME_held_RUN (settle, code 3), which the next run routes; there are eight
-# runs at most, as the Tcl script's held_route_runs.
+# cells that the scratch route keeps (flow/eco_held_def.py). A scratch route that ends with violations (code 3) leaves
+# the nets in them open in a database of its run, NAME_held_RUN, which the
+# next run routes; there are five runs at most, as the Tcl script's
+# held_route_runs.
 set -euo pipefail
 input=$1
 name=$2
@@ -21,9 +20,7 @@ step() {
 }
 
 current=$input
-# The checks' keepouts and the nets that failed one belong to this stage.
-rm -f "$objects/${name}_keepouts.txt" "$objects/${name}_check_history.txt"
-for run in 1 2 3 4 5 6 7 8; do
+for run in 1 2 3 4 5; do
   step export
   if [ ! -s "$objects/${name}_open.txt" ]; then
     # Nothing was edited: the input goes on unchanged.
@@ -37,13 +34,9 @@ for run in 1 2 3 4 5 6 7 8; do
   step scratch || rc=$?
   if [ $rc -ne 0 ] && [ $rc -ne 3 ]; then exit $rc; fi
   step import
-  step check
-  settled=0
-  step settle || settled=$?
-  if [ $settled -ne 0 ] && [ $settled -ne 3 ]; then exit $settled; fi
-  rm -f "$objects/${name}_held_in.def" "$objects/${name}_held.def" "$objects/${name}_imported.odb"
-  if [ $settled -eq 0 ]; then exit 0; fi
+  rm -f "$objects/${name}_held_in.def" "$objects/${name}_held.def"
+  if [ $rc -eq 0 ]; then exit 0; fi
   current=${name}_held_$run
 done
-echo "ECO: held route did not end in eight runs"
+echo "ECO: held route did not end in five runs"
 exit 1

@@ -6,27 +6,17 @@
 # and it took 82 minutes a route. This stage routes the open nets in a
 # scratch database in which every kept net is a special net, whose wires the
 # router treats as fixed, and copies the new wires into the ECO database.
-# flow/eco_held_route.sh runs its five steps (HELD_STEP) up to eight times:
+# flow/eco_held_route.sh runs its three steps (HELD_STEP) up to five times:
 #   export   the ECO database as DEF, the list of open nets and the routing
 #            layers' widths
 #   scratch  the held DEF (flow/eco_held_def.py) routed in a session of its
 #            own; the new wires written to a route file
 #   import   the route file's wires put on the open nets of the ECO database
-#   check    the new wires checked in the ECO database itself
-#   settle   the stage's database, or the nets in violations let go
 # The router cannot mend a violation against a kept wire. A run that ends
 # with violations names the nets in them: the open ones lose their new
 # wires and the kept ones are let go (unrouted), in a database of that run
-# (settle writes NAME_held_RUN), and the next run routes them, with the
+# (import writes NAME_held_RUN), and the next run routes them, with the
 # clean new wires of the runs before it held as well.
-# The scratch route's own check does not see every violation against
-# special wiring: on run rel-1.1 it reported none of the 205 corner spacings
-# and two shorts that sign-off found between new wires and kept ones. A
-# check of the scratch DEF in which one net of each of four such pairs was
-# left regular, with its wires, found two of the pairs and missed the other
-# two, which the same check finds in the ECO database. So check looks at the
-# new wires again in the ECO database, where every wire is regular, and the
-# nets in any violation there that names a new wire go to the next run too.
 source flow/lib.tcl
 set input $::env(ECO_ROUTE_IN)
 set name $::env(ECO_OUT)
@@ -36,17 +26,11 @@ set objects $build/objects
 set open_file $objects/${name}_open.txt
 set routes_file $objects/${name}_routes.txt
 set failed_file $objects/${name}_failed.txt
-set checked_file $objects/${name}_checked.txt
-set keepouts_file $objects/${name}_keepouts.txt
-set history_file $objects/${name}_check_history.txt
-set imported_db $objects/${name}_imported.odb
 set held_route_iterations 8
 # Runs at most: on revision 1.1's patch (run rel-1.1) the open nets went
 # 803, 97, 6 and 2, and three runs left one short between two nets of the
 # third run, which a fourth routes together.
-# With the check in the ECO database (import), violations that only that
-# check sees send their nets to further runs as well.
-set held_route_runs 8
+set held_route_runs 5
 # An open net's window is the box of its cells widened by this many
 # microns. With HELD_ROUTE_REACH set to a number, the scratch route keeps
 # only the macros and the cells within that reach of a window
@@ -152,17 +136,6 @@ switch $step {
       stage_error "ECO: the held DEF has [llength $found] open nets, the list [llength $names]"
     }
     puts "ECO: held route run $run, [llength $names] open nets, [llength [$block getNets]] nets"
-
-    # Keepouts from the checks of earlier runs, as routing obstructions
-    set tech [[ord::get_db] getTech]
-    set keepouts [read_list $keepouts_file]
-    foreach keepout $keepouts {
-      lassign $keepout layer_name x1 y1 x2 y2
-      set layer [$tech findLayer $layer_name]
-      if {$layer eq "NULL"} { stage_error "ECO: keepout on unknown layer $layer_name" }
-      odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
-    }
-    puts "ECO: [llength $keepouts] keepouts from the checks of earlier runs"
 
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers 0.25
@@ -386,179 +359,20 @@ switch $step {
     }
     puts "ECO: wires of [llength $routed] nets from held route run $run"
 
-    write_db $imported_db
-  }
-
-  check {
-    # The new wires checked in the ECO database, where every wire is
-    # regular: the box of their points, widened by a micron, through the
-    # router's checker. The checker also reports false markers at the
-    # edges of its tiles, which follow the GCell grid, so the box is checked
-    # on two grids (1.9 and 2.4 um) and a marker counts only when both
-    # report it. On run rel-1.1's database, in the box of the patch, the
-    # grid of the route gave 388 markers, and the two grids agreed on 200:
-    # 198 corner spacings and two shorts, as sign-off found there. A marker
-    # that names no new wire lies between kept wires and is left alone.
-    # This session changes the grid and writes no database.
-    read_db $imported_db
-    set block [ord::get_db_block]
-    set names [read_list $open_file]
-    set failed [read_list $failed_file]
-    set routed {}
-    foreach net_name $names {
-      if {$net_name ni $failed} { lappend routed $net_name }
-    }
-    set checked {}
-    if {[llength $routed]} {
-      set handle [open $routes_file]
-      set lines [split [read $handle] \n]
-      close $handle
-      set xs {}
-      set ys {}
-      foreach line $lines {
-        set words [split $line]
-        if {[lindex $words 0] eq "point"} {
-          lappend xs [lindex $words 2]
-          lappend ys [lindex $words 3]
-        }
-      }
-      if {![llength $xs]} { stage_error "ECO: the route file of run $run has no point" }
-      set pad [$block getDbUnitsPerMicron]
-      set box [list [expr {[tcl::mathfunc::min {*}$xs] - $pad}] [expr {[tcl::mathfunc::min {*}$ys] - $pad}] \
-        [expr {[tcl::mathfunc::max {*}$xs] + $pad}] [expr {[tcl::mathfunc::max {*}$ys] + $pad}]]
-      set grid [$block getGCellGrid]
-      set die [$block getDieArea]
-      set seen {}
-      foreach gcell {1900 2400} {
-        $grid resetGrid
-        $grid addGridPatternX [$die xMin] [expr {[$die dx] / $gcell}] $gcell
-        $grid addGridPatternY [$die yMin] [expr {[$die dy] / $gcell}] $gcell
-        set check_file $build/reports/${name}_held_check_${run}_$gcell.rpt
-        file delete $check_file
-        drt::check_drc -box $box -output_file $check_file -marker_name held_check_$gcell
-        set category [$block findMarkerCategory held_check_$gcell]
-        set counted [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-        set markers {}
-        if {[file exists $check_file]} {
-          set handle [open $check_file]
-          set report [read $handle]
-          close $handle
-          foreach {line type sources bbox} [regexp -all -inline \
-            {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = ([^\n]*)} $report] {
-            lappend markers [list [string trim $type] [string trim $sources] [string trim $bbox]]
-          }
-        } elseif {$counted} {
-          stage_error "ECO: the check of held route run $run on grid $gcell wrote no report"
-        }
-        if {[llength $markers] != $counted} {
-          stage_error "ECO: the check of held route run $run on grid $gcell has $counted markers, its report [llength $markers]"
-        }
-        puts "ECO: check of held route run $run on a grid of $gcell: $counted markers"
-        lappend seen $markers
-      }
-      # A marker's new nets go to the next run. The held net beside one
-      # (a kept net, or a new wire of an earlier run) stays, and the box of
-      # the marker, widened by a nanometre a side, becomes a small routing
-      # obstruction of the next runs' scratch route (keepouts file), which
-      # keeps the new wire off that corner. Only when a new net of the
-      # marker already failed an earlier run's check is the held net let go
-      # as well, unless it has a nondefault rule, as the clock nets have,
-      # which the held route does not carry.
-      set history [read_list $history_file]
-      set keepouts [read_list $keepouts_file]
-      set dbu [$block getDbUnitsPerMicron]
-      set agreed 0
-      set new_markers 0
-      set repeated 0
-      set fresh_failed {}
-      foreach marker [lindex $seen 0] {
-        if {$marker ni [lindex $seen 1]} continue
-        incr agreed
-        set nets {}
-        foreach source [split [lindex $marker 1]] {
-          if {![regsub {^net:} $source {} source]} continue
-          set net [$block findNet $source]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          lappend nets $source
-        }
-        set fresh {}
-        set held {}
-        foreach net_name $nets {
-          if {$net_name in $routed} { lappend fresh $net_name } else { lappend held $net_name }
-        }
-        if {![llength $fresh]} continue
-        incr new_markers
-        puts "ECO: [join $marker {, }]"
-        lappend checked {*}$fresh
-        lappend fresh_failed {*}$fresh
-        set again 0
-        foreach net_name $fresh {
-          if {$net_name in $history} { set again 1 }
-        }
-        if {$again} { incr repeated }
-        set kept_here {}
-        foreach net_name $held {
-          set net [$block findNet $net_name]
-          if {$again && [$net getNonDefaultRule] eq "NULL" && [$net getSigType] ne "CLOCK"} {
-            lappend checked $net_name
-          } else {
-            lappend kept_here $net_name
-          }
-        }
-        if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
-            [lindex $marker 2] -> x1 y1 x2 y2 layer]} {
-          stage_error "ECO: unparsed marker box [lindex $marker 2]"
-        }
-        lappend keepouts [join [list $layer [expr {round($x1 * $dbu) - 1}] [expr {round($y1 * $dbu) - 1}] \
-          [expr {round($x2 * $dbu) + 1}] [expr {round($y2 * $dbu) + 1}] [join [lsort $kept_here] ,]]]
-      }
-      set checked [lsort -unique $checked]
-      puts "ECO: check of held route run $run in the ECO database: $agreed markers on both grids,\
-        $new_markers of them on new wires ($repeated of those on a net that failed before), with [llength $checked] nets"
-      write_list $keepouts_file $keepouts
-      write_list $history_file [lsort -unique [concat $history $fresh_failed]]
-    }
-    write_list $checked_file $checked
-  }
-
-  settle {
-    # Nets in violations lose their wires for the next run: the scratch
-    # route's, whose new wires were not imported, and the check's, new
-    # wires and kept ones alike.
-    read_db $imported_db
-    set block [ord::get_db_block]
-    set names [read_list $open_file]
-    set failed [lsort -unique [concat [read_list $failed_file] [read_list $checked_file]]]
+    # Kept nets in violations lose their wires for the next run.
     if {[llength $failed]} {
-      if {$run >= $held_route_runs} {
-        stage_error "ECO: [llength $failed] nets in violations after held route run $run, the last"
-      }
       set released 0
       foreach net_name $failed {
         set net [$block findNet $net_name]
         if {$net eq "NULL"} { stage_error "ECO: no net $net_name" }
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
-          if {$net_name ni $names} { incr released }
+          incr released
         }
       }
       puts "ECO: [llength $failed] nets left open for the next run, $released of them kept nets let go"
-      # A keepout that guards a net let go is dropped: the next run routes
-      # that net, and its scratch route sees it as a regular one.
-      set keepouts {}
-      set dropped 0
-      foreach keepout [read_list $keepouts_file] {
-        set guarded [split [lindex $keepout 5] ,]
-        set gone 0
-        foreach net_name $guarded {
-          if {$net_name in $failed} { set gone 1 }
-        }
-        if {$gone} { incr dropped } else { lappend keepouts $keepout }
-      }
-      write_list $keepouts_file $keepouts
-      puts "ECO: [llength $keepouts] keepouts for the next run, $dropped dropped"
       write_db $build/${name}_held_$run.odb
-      exit 3
+      exit
     }
     set left [open_nets $block]
     if {[llength $left]} { stage_error "ECO: [llength $left] nets still open, such as [lindex $left 0]" }

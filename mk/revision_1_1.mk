@@ -105,10 +105,21 @@ $(R)/9_repair.odb: $(R)/stamps/repair
 	  bash flow/eco_held_route.sh 9_repair_edited 9_repair
 	@test -s $@
 
-$(R)/stamps/final: $(R)/9_repair.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
+# Mend: the detailed router of the ECO database repairs the violations that
+# the held route's scratch sessions did not see (flow/eco_mend.tcl), with
+# version 1.0's final DEF to tell the changed nets from the kept ones.
+$(B)/10_final.def: $(B)/10_final.odb
+$(R)/stamps/mend: $(R)/9_repair.odb $(B)/10_final.def flow/eco_mend.tcl flow/eco_mend_nets.py $(COMMON) FORCE
+	$(stamp)
+$(R)/9_mend.odb: $(R)/stamps/mend
+	BUILD_DIR=$(R) PYTHON=$(PYTHON) ECO_IN=9_repair ECO_OUT=9_mend ECO_START_DEF=$(B)/10_final.def \
+	  $(OPENROAD) flow/eco_mend.tcl 2>&1 | tee $(R)/logs/9_mend.log
+	@test -s $@
+
+$(R)/stamps/final: $(R)/9_mend.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(R)/10_final.odb: $(R)/stamps/final
-	BUILD_DIR=$(R) FINISH_IN=9_repair FINISH_OUT=10_final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(R)/logs/10_final.log
+	BUILD_DIR=$(R) FINISH_IN=9_mend FINISH_OUT=10_final $(OPENROAD) flow/finish.tcl 2>&1 | tee $(R)/logs/10_final.log
 	@test -s $@
 
 # Hand-off views of the revision, one session each

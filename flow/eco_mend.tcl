@@ -1,0 +1,161 @@
+# ECO mend: the detailed router of the ECO database repairs what the held
+# route left
+# The held route (flow/eco_held_route.tcl) routes the open nets in a scratch
+# session where the kept wires are special wiring, and that session's check
+# does not see every violation against special wiring: on run rel-1.1 it
+# reported none of the 205 corner spacings and two shorts that sign-off
+# found between new wires and kept ones (runs/eco_1_1.rst). Checking the new
+# wires in the ECO database and routing their nets again in further scratch
+# runs did not converge (run eco11-3: the open nets went 803, 221, 152 and
+# 123 in four runs, and the runs let 162 kept nets go).
+# This stage gives the repair to the detailed router of the ECO database
+# itself, which sees every wire as it is:
+#   1. the nets that differ from version 1.0's (flow/eco_mend_nets.py on
+#      the two DEFs), and the box of their wiring
+#   2. the router's checker over that box on two GCell grids (1.9 and
+#      2.4 um); a marker counts when both report it, since the checker also
+#      reports false markers at the edges of its tiles (on rel-1.1's
+#      database: 388 markers on the route's own grid in the patch's box, 200
+#      on both of the other grids, which are sign-off's)
+#   3. in each marker, the nets that differ from version 1.0 lose their
+#      wires; where none of its nets does, all of its nets do. A net with a
+#      nondefault rule (the clock tree's) keeps its wires.
+#   4. the router's step commands (kept by the router for its own
+#      development and left out of its help, as in flow/eco_route.tcl): one
+#      sweep in rip-up mode 3, which routes the open nets around the kept
+#      ones, then sweeps in mode 0, which route again only the nets in
+#      violations, kept ones included, until none is left.
+source flow/lib.tcl
+set input $::env(ECO_IN)
+set name $::env(ECO_OUT)
+set start_def $::env(ECO_START_DEF)
+set objects $build/objects
+read_db $build/$input.odb
+set block [ord::get_db_block]
+
+proc open_count {block} {
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr open
+  }
+  return $open
+}
+set open [open_count $block]
+if {$open} { stage_error "ECO mend: $open nets without wires in $input" }
+
+# 1. Nets that differ from version 1.0's
+write_def $objects/${name}_in.def
+exec $::env(PYTHON) flow/eco_mend_nets.py $start_def $objects/${name}_in.def $objects/${name}_changed.txt >@ stdout 2>@ stderr
+file delete $objects/${name}_in.def
+set handle [open $objects/${name}_changed.txt]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+set box [lrange [lindex $lines end] 1 end]
+if {[lindex [lindex $lines end] 0] ne "box" || [llength $box] != 4} { stage_error "ECO mend: no box in ${name}_changed.txt" }
+set changed [lrange $lines 0 end-1]
+
+# 2. Markers that both grids report
+set grid [$block getGCellGrid]
+if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
+  stage_error "ECO mend: the GCell grid has more than one pattern, which this stage does not restore"
+}
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set die [$block getDieArea]
+set seen {}
+foreach gcell {1900 2400} {
+  $grid resetGrid
+  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $gcell}] $gcell
+  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $gcell}] $gcell
+  set check_file $build/reports/${name}_check_$gcell.rpt
+  file delete $check_file
+  drt::check_drc -box $box -output_file $check_file -marker_name mend_check_$gcell
+  set category [$block findMarkerCategory mend_check_$gcell]
+  set counted [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  set markers {}
+  if {[file exists $check_file]} {
+    set handle [open $check_file]
+    set report [read $handle]
+    close $handle
+    foreach {line type sources where} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = ([^\n]*)} $report] {
+      lappend markers [list [string trim $type] [string trim $sources] [string trim $where]]
+    }
+  } elseif {$counted} {
+    stage_error "ECO mend: the check on grid $gcell wrote no report"
+  }
+  if {[llength $markers] != $counted} {
+    stage_error "ECO mend: the check on grid $gcell has $counted markers, its report [llength $markers]"
+  }
+  puts "ECO mend: check on a grid of $gcell: $counted markers"
+  lappend seen $markers
+  if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+}
+# The router's own grid again
+$grid resetGrid
+$grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+$grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+if {[$grid getGridX] ne $grid_x || [$grid getGridY] ne $grid_y} { stage_error "ECO mend: the GCell grid was not restored" }
+
+# 3. Nets that lose their wires
+set agreed 0
+set released {}
+set kept_released {}
+foreach marker [lindex $seen 0] {
+  if {$marker ni [lindex $seen 1]} continue
+  incr agreed
+  puts "ECO mend: [join $marker {, }]"
+  set nets {}
+  foreach source [split [lindex $marker 1]] {
+    if {![regsub {^net:} $source {} source]} continue
+    set net [$block findNet $source]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    lappend nets $source
+  }
+  set new {}
+  foreach net_name $nets {
+    if {$net_name in $changed} { lappend new $net_name }
+  }
+  if {[llength $new]} {
+    lappend released {*}$new
+  } else {
+    lappend released {*}$nets
+    lappend kept_released {*}$nets
+  }
+}
+set released [lsort -unique $released]
+set kept_released [lsort -unique $kept_released]
+foreach net_name $released {
+  set net [$block findNet $net_name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO mend: $agreed markers on both grids; [llength $released] nets without wires,\
+  [llength $kept_released] of them as version 1.0 has them"
+
+# 4. The router
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -single_step_dr -output_drc $build/reports/${name}_drc.rpt -verbose 1
+drt::step_dr 7 0 3 8 0 8 0.95 3 1
+set steps 1
+puts "ECO mend: step 1 (mode 3), [drt::detailed_route_num_drvs] violations"
+# The costs are the router's defaults (8 for a route shape, 32 for a
+# marker) and their multiples, as in flow/eco_route.tcl.
+foreach {drc_cost marker_cost fixed_cost} {8 32 16 16 32 32 32 32 80} {
+  foreach offset {0 -1 -2 -3 -4 -5 -6} {
+    if {[drt::detailed_route_num_drvs] == 0} break
+    drt::step_dr 7 $offset 8 $drc_cost $marker_cost $fixed_cost 0.95 0 0
+    incr steps
+    puts "ECO mend: step $steps (mode 0), [drt::detailed_route_num_drvs] violations"
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+drt::step_end
+if {$violations} { stage_error "ECO mend: $violations routing violations left after $steps steps" }
+set open [open_count $block]
+if {$open} { stage_error "ECO mend: $open nets without wires after the router" }
+puts "ECO mend: 0 violations after $steps steps"
+check_antennas -report_file $build/reports/${name}_antennas.rpt
+save_stage $name
