@@ -242,3 +242,25 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 in the held routes' scratch sessions; sign-off: 205 corner spacings and 2 shorts; 1,173 nets rerouted
      - eco_1_1.rst
+   * - eco11-3
+     - 0fe9afb (held route with a check in the ECO database, 030f80d), in rel-1.1's clean clone
+     - locked rounds again, held route runs 1 to 3 (803, 221, 152 open nets, 162 held nets let go), stopped in run 4; a variant by hand (cropped scratch DEF) stopped in run 3
+     - as rel-1.1 (revision 1.1)
+     - not recorded
+     - not timed
+     - not measured
+     - not timed
+     - none
+     - not converging; no database kept
+     - eco_1_1.rst
+   * - eco11-4
+     - 57046cb (mend stage, by hand with make's settings) on rel-1.1's repaired database; ``make signoff-1-1 SIGNOFF_ARGS=--record`` at 57046cb from the finish stage
+     - mend: 207 markers, 175 changed nets unrouted, router steps 1,295, 692, 58, 0 violations (67 minutes, 36.2 GB); 10_final, views, sign-off run and own checks
+     - 105,560 (sign-off figure ``synth_cells`` of the patched copy); 487 added, 316 removed, 0 resized, 0 moved against rel-1.1's version 1.0
+     - 14,790 standard cells (sign-off figure)
+     - sign-off setup met in both modes at SS, TT and FF (+30.7 func SS)
+     - 0.0
+     - sign-off: met in both modes at every corner (worst +8.05)
+     - none
+     - 0 (routing, drc and lvs pass); 507,641 um of wire; 1,664 nets rerouted against 1,200
+     - eco_1_1.rst

@@ -545,3 +545,174 @@ Insertion at SS in ``func``: 336.5 ps root, 342.1 ps half, 367.1 ps
 quarter (version 1.0: 364.7 ps quarter); skew 54.5, 34.4 and 44.2 ps;
 crossings 25.2 to 50.6 ps in ``func`` at SS, 22.3 to 47.1 ps in ``shift``
 at SS, 17.5 to 46.3 ps (``func``) and 15.5 to 44.0 ps (``shift``) at FF.
+
+The held route's faults traced
+------------------------------
+
+Read and run on rel-1.1's databases in the next session, at commit f3f8543:
+
+* The router's checker (``drt::check_drc``) on rel-1.1's ``10_final.odb``
+  finds the sign-off markers again, such as ``_003473_`` and ``eco_64_y``
+  on M3 at (88.11, 107.61) um. So the wires in the ECO database are wrong,
+  and the sign-off check reads them as they are.
+* A scratch DEF written by ``flow/eco_held_def.py`` from that database,
+  with one net of each of four violating pairs left regular with its wires
+  and every other net special, as the held route's scratch session has it:
+  the checker over the same boxes found the two M2 pairs (``eco_42_y`` and
+  ``net10571``, ``eco_114_y`` and ``_008567_``) and missed the two M3 ones
+  (``eco_137_y`` and ``eco_156_y``, ``_003473_`` and ``eco_64_y``). In run
+  2 of the held route ``eco_137_y`` was routed beside ``eco_156_y``, a new
+  wire of run 1 held as special wiring. So the scratch route's own check
+  misses corner spacings against special wiring, which is the cause of the
+  205 corner spacings; whether it is always the corner of the special wire
+  that goes unchecked was not worked out. The two shorts were not traced
+  further.
+* The checker reports false markers at the edges of its tiles. Over the box
+  (55, 75) to (145, 140) um, on the route's own GCell grid, it gave 388
+  markers (131 end-of-line keep-outs, 29 metal spacings and others that
+  sign-off does not report); on grids of 1.871 and 2.428 um it gave 300 and
+  229, and the two agreed on 200: 198 corner spacings and the two shorts,
+  which are sign-off's types and places in that box.
+* The frozen check's ``nets_rerouted`` of 1,173 is the 487 new nets, the
+  316 removed ones and 370 kept nets whose wires differ (DEF of the two
+  databases compared net by net). 321 of the 370 have pins that the patch
+  or the repair rounds changed, so they are rerouted by any route, and 49
+  are kept nets that the held route let go. The patch stage's figure of
+  637 was the 316 removed and 321 re-pinned nets, before the new nets had
+  wires, and the first target of 1,000 was set from it. The nets with
+  version 1.0's names in the violations are the re-pinned ones.
+
+Run eco11-3: checking the held route's wires in the ECO database
+------------------------------------------------------------------
+
+Commit 030f80d gave the held route two more steps a run: ``check`` ran the
+checker over the box of the run's new wires in the ECO database on the two
+grids (1.9 and 2.4 um) and kept the markers that both reported; ``settle``
+took the wires off the new nets in such markers, turned each marker's box
+(widened by a nanometre) into a small routing obstruction of the next
+runs' scratch DEF, and let the held net beside it go only when the same
+new net failed a check a second time. A trial of the check step on
+rel-1.1's final database (box (56, 76) to (144, 139) um, the 808 new and
+re-pinned nets as the run's new wires) found 200 markers on both grids,
+172 of them on those nets. The revision's target on ``nets_rerouted``
+became 1,200 (commit 0fe9afb): the 1,124 nets that any route of this
+patch and its repair buffers reroutes, and room for 76 kept nets let go.
+
+``make signoff-1-1 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` at 0fe9afb in
+the clean clone, from rel-1.1's patched database (the locked rounds ran
+again and gave the same edited database), 22:56 to 00:05:
+
+::
+
+    run 1: 803 open nets; scratch 69 violations, 97 nets (47 held let go)
+           check: 413 and 349 markers, 148 on both grids, all on new wires
+           221 nets open for run 2, 144 obstructions
+    run 2: 221 nets; scratch 68 violations, 40 nets (16 held let go)
+           check: 264 and 195, 95 on both, 94 on new wires (54 on nets that
+           had failed a check before); 152 open for run 3, 66 held let go
+    run 3: 152 nets; scratch 63 violations, 32 nets (10 held let go)
+           check: 218 and 114, 74 on both, all on new wires (41 repeated);
+           123 open for run 4, 49 held let go
+
+The run was stopped during run 4. The open nets fell slowly (803, 221,
+152, 123), and three runs had let 162 kept nets go, which alone would put
+``nets_rerouted`` at 1,286 or more. Of run 2's 94 markers, 21 lay within
+60 nm of a run 1 obstruction on the same layer and 73 elsewhere: the
+obstructions kept the new wires off the places they marked, and the
+rerouted nets met the same blind spot of the scratch check in other places.
+
+A variant was run by hand beside it, from a work tree that was not
+committed: the scratch DEF cropped to the cells within 5 um of the open
+nets' windows (``HELD_ROUTE_REACH=5``), a held net let go by a scratch run
+only when an open net of the same violation had failed a scratch run
+before, and by a check only when the marker lay within 60 nm of an earlier
+obstruction. Run 1 kept 174,515 of 274,824 cells and took as long as the
+full form (24 minutes); its scratch route left 62 violations on 53 nets
+and let no held net go, and the check found 149 markers on both grids, so
+177 nets went to run 2; that check session held 29 GB. Run 2 (122,853 cells) left 184 violations on 119
+nets, 44 of them held nets let go, and the check 39 more markers; 155 nets
+went to run 3. It was stopped there, since it was not converging faster.
+
+The check loop was then taken out of the held route again: its scripts
+are rel-1.1's (18307cc), and the violations that the scratch route cannot
+see are left to a stage of the ECO database's own router.
+
+Run eco11-4: the mend stage
+---------------------------
+
+Commit 57046cb puts a stage between the repair rounds and the finish
+stage (``flow/eco_mend.tcl``, make target ``9_mend``): the detailed router
+of the ECO database repairs what the held route left. It ran by hand in the
+clean clone with make's settings (eight threads, ``ECO_IN=9_repair``,
+``ECO_START_DEF`` version 1.0's final DEF) on rel-1.1's repaired
+database, with the scripts that 57046cb commits, 00:47 to 01:54:
+
+::
+
+    eco_mend_nets: 857 of 116674 nets new or changed, 316 of version 1.0's gone
+    ECO mend: check on a grid of 1900: 462 markers
+    ECO mend: check on a grid of 2400: 408 markers
+    ECO mend: 207 markers on both grids; 175 nets without wires, 0 of them as version 1.0 has them
+    ECO mend: step 1 (mode 3), 1295 violations        22 minutes
+    ECO mend: step 2 (mode 0), 692 violations         23 minutes
+    ECO mend: step 3 (mode 0), 58 violations          3 minutes
+    ECO mend: step 4 (mode 0), 0 violations           1 minute
+    [INFO ANT-0002] Found 0 net violations.
+    peak 36.2 GB; wire 507,640 um
+
+The 207 markers that both grids report are sign-off's 207 of rel-1.1, the
+two shorts among them. Every marker named a net that differs from version
+1.0, so no kept net lost its wires before the router ran; the router's
+mode 0 steps may rip up kept nets beside a violation, which the frozen
+check of the sign-off run counts. Pin access took 11 minutes and the
+check on the two grids 6.
+
+The stage's stamps were then refreshed by hand in the clone: the held
+route's scripts are rel-1.1's again, so ``stamps/eco`` and
+``stamps/repair`` were rewritten with the content that rel-1.1 had built
+from and ``9_eco`` and ``9_repair`` given later dates, and ``stamps/mend``
+was written and ``9_mend`` dated after it. ``make signoff-1-1
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` at 57046cb then went on from the
+finish stage at 01:56.
+
+Sign-off run of eco11-4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-1-1 SIGNOFF_ARGS=--record SIGNOFF_JOBS=12`` at 57046cb,
+finish stage from 01:56, sign-off run 02:11 to 02:40, with signoff/pending
+still holding rel-1.1's four rows:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 671 s
+    FAIL  lvs          7 of 8 items passed, 1000 s
+            fail pending/shorts: nothing fails under the pending row arabis_rng-rev1_1:lvs:shorts: remove the row
+    FAIL  routing      5 of 6 items passed, 1432 s
+            fail pending/*: nothing fails under the pending row arabis_rng-rev1_1:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 1585 s
+            fail pending/*: nothing fails under the pending row arabis_rng-rev1_1:drc: remove the row
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail nets_rerouted: 1664 (at most 1200) [open: ...]
+    figures: cells_added=487 cells_removed=316 cells_resized=0 cells_moved=0 nets_rerouted=1664
+             cell_area_um2=14790 wire_length_um=5.0764e+05 power_mw=53.485
+             setup_slack_ns=0.030683 hold_slack_ns=0.008047
+    SIGNOFF FAIL arabis_rng-rev1_1 (not signed off): 24 passed; failed: routing, drc, lvs;
+      open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The routing, DRC and LVS checks found nothing: their one failed item each
+is the stale pending row, which the sign-off command asks to remove.
+Every other check passed, as in rel-1.1: size, placement, structure,
+design, bench (17 of 17), grid, coverage, parasitics, electrical, slack
+(45 of 45), equiv (6 of 6), corners, crossings, macros, gatesim (24 of
+24), power, constrained, exceptions, clocks, sdc, ir, rtl (7 of 7),
+mutants. The three rows were removed (commit ccdc1a5).
+
+The mend cost kept wires: ``nets_rerouted`` rose from rel-1.1's 1,173 to
+1,664, against the target of 1,200. 1,124 of them are the patch's own
+(487 new, 316 removed, 321 re-pinned), so 540 are kept nets whose wires
+the held route or the mend changed; the held route let 49 go in rel-1.1,
+and the mend took the wires of no kept net itself, so the router's steps
+changed the wires of about 490 kept nets. Which steps did, and which nets
+they are, was not traced. Setup is
++30.7 ps (``func`` SS) and hold +8.05 ps, against rel-1.1's +30.7 and
++6.65 ps.

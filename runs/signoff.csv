@@ -27,11 +27,11 @@ arabis_rng-rev1_1,core_area_um2,38071.4
 arabis_rng-rev1_1,die_area_um2,39272.8
 arabis_rng-rev1_1,excepted_endpoints,242
 arabis_rng-rev1_1,exceptions,17
-arabis_rng-rev1_1,hold_slack_ns,0.006653
+arabis_rng-rev1_1,hold_slack_ns,0.008047
 arabis_rng-rev1_1,max_delays_ns,14.4444
 arabis_rng-rev1_1,period_ns,0.888888
-arabis_rng-rev1_1,power_mw,53.4856
-arabis_rng-rev1_1,setup_slack_ns,0.030693
+arabis_rng-rev1_1,power_mw,53.4847
+arabis_rng-rev1_1,setup_slack_ns,0.030683
 arabis_rng-rev1_1,synth_cells,105560
 arabis_rng-rev1_1,timed_endpoints,49538
-arabis_rng-rev1_1,wire_length_um,507705
+arabis_rng-rev1_1,wire_length_um,507641
