@@ -716,3 +716,45 @@ changed the wires of about 490 kept nets. Which steps did, and which nets
 they are, was not traced. Setup is
 +30.7 ps (``func`` SS) and hold +8.05 ps, against rel-1.1's +30.7 and
 +6.65 ps.
+
+With the three rows removed (ccdc1a5), the changed checks ran again on the
+same database, 02:47 to 03:08 (``signoff run signoff/arabis_rng_1_1.toml
+--only routing,drc,lvs,frozen,goals -j 12 --out
+build/signoff/eco114_only``):
+
+::
+
+    PASS  frozen       7 of 7 items passed, 355 s
+    PASS  lvs          7 of 7 items passed, 498 s
+    PASS  drc          3 of 3 items passed, 1114 s
+    PASS  routing      5 of 5 items passed, 1200 s
+            fail nets_rerouted: 1664 (at most 1200) [open: ...]
+    SIGNOFF FAIL arabis_rng-rev1_1 (not signed off): 4 passed; failed: goals; not run: ...
+
+Own checks of eco11-4's revision, ``make -k own-checks-1-1`` in the same
+``make signoff-1-1``, which then ended with exit 2 on the sign-off run:
+
+::
+
+    divider_edges: 12 passed, 0 failed
+    reset_xcheck: 15 passed, 0 failed
+    clock_report: 40 passed, 0 failed (10_final.odb)
+    PASS SLVT share 14.5% of 274816 standard cells (limit 35%, 39732 SLVT)
+    INFO SLVT share 15.1% of the 115897 other cells
+    PASS starting utilization 53.0% (target 53% +/- 2, cells 13670 um2, 12 macros 6496 um2, core 38071 um2)
+    INFO 11882 scan flops in 16 chains
+    scan_shift: 16 passed, 0 failed
+
+Insertion at SS in ``func``: 336.5 ps root, 342.5 ps half, 367.0 ps
+quarter; skew 54.5, 34.4 and 44.7 ps; crossings 24.7 to 50.4 ps in
+``func`` and 21.8 to 46.9 ps in ``shift`` at SS, 17.2 to 46.5 ps in
+``func`` at FF.
+
+Next: keep the mend's router off the kept nets. Its first step (rip-up
+mode 3, routing the 175 unrouted nets along their old guides) left 1,295
+violations across the block, and the mode 0 steps that cleared them
+ripped up kept nets too. Routing those 175 nets in the held route's
+scratch session first, with obstructions at the 207 markers, and giving
+the ECO router only mode 0 steps with a high cost on fixed and kept
+shapes, would be the next trial; then one unbroken ``make signoff`` from a
+clean checkout.

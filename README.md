@@ -124,7 +124,7 @@ from version 1.0's, the version 1.0 figure is in the table above.
 | Power | reported | 53.5 mW on the workload run | same | reported (estimate) |
 | Routing | no open, short or DRC fault, M2 to M7 | no fault, 507,641 um of wire (the router's markers of rel-1.1, 205 corner spacings and 2 shorts, repaired by the mend stage) | same | met |
 | DRC and LVS | clean | no DRC marker and no LVS fault found (the three checks' only failed item was rel-1.1's stale pending row) | same | met |
-| Scan shift through every chain | 16 chains pass | 16 of 16 on the ECO netlist (11,882 scan flops) | own scan shift, rel-1.1 | met |
+| Scan shift through every chain | 16 chains pass | 16 of 16 on the ECO netlist (11,882 scan flops) | own scan shift, eco11-4 | met |
 | Divider edges and four-state reset | pass | 12 of 12 and 15 of 15 on the patched RTL | own simulations, eco11-4 | met |
 
 ## Release 1.0
@@ -313,11 +313,14 @@ eco11-4 found no routing, DRC or LVS fault and passed every check but
 `goals`, and every own check passed.
 
 Open: revision 1.1's `goals` check (1,664 nets rerouted against 1,200, in
-signoff/pending), so the revision is not signed off; a sign-off run with
-the pending list as it now stands has not yet ended (see runs/eco_1_1.rst). A `make signoff` from a clean checkout that builds version 1.0 and
-the revision in one unbroken run has not been done: in rel-1.1 version 1.0's
-part passed whole, and the revision's held route needed a fourth run by
-hand. Version 1.0 has nothing open that the sign-off command or the own
+signoff/pending), so the revision is not signed off. With the pending list
+as it now stands (ccdc1a5), `--only routing,drc,lvs,frozen,goals` on the
+same database passed routing, drc, lvs and frozen and failed goals
+(runs/eco_1_1.rst); no whole sign-off run has been made with that list.
+A `make signoff` from a clean checkout that builds version 1.0 and the
+revision in one unbroken run has not been done: in rel-1.1 version 1.0's
+part passed whole and the revision's held route needed a fourth run by
+hand, and in eco11-4 the mend stage ran by hand. Version 1.0 has nothing open that the sign-off command or the own
 checks judge. The known limits above stay as they are written.
 
 Earlier runs: trial-11 (commits 7dbe255, 426fffe and 3a16062) was the first
