@@ -20,12 +20,20 @@
 #   3. in each marker, the nets that differ from version 1.0 lose their
 #      wires; where none of its nets does, all of its nets do. A net with a
 #      nondefault rule (the clock tree's) keeps its wires.
-#   4. the router's step commands (kept by the router for its own
+#   4. every other net that has wires, and so has them as version 1.0 has
+#      them, gets the FIXED wire type (flow/eco_wire_type.tcl): the router
+#      checks a fixed net's wires but does not rip them up. In run eco11-4,
+#      without this step, the router's sweeps changed the wires of about 490
+#      kept nets, which the frozen check counts as rerouted.
+#   5. the router's step commands (kept by the router for its own
 #      development and left out of its help, as in flow/eco_route.tcl): one
-#      sweep in rip-up mode 3, which routes the open nets around the kept
-#      ones, then sweeps in mode 0, which route again only the nets in
-#      violations, kept ones included, until none is left.
+#      sweep in rip-up mode 3, which routes the open nets around the others,
+#      then sweeps in mode 0, which route again the nets in violations that
+#      are not fixed, until none is left
+#   6. the fixed nets' wires are compared with what they were before the
+#      router, and get the ROUTED type again.
 source flow/lib.tcl
+source flow/eco_wire_type.tcl
 set input $::env(ECO_IN)
 set name $::env(ECO_OUT)
 set start_def $::env(ECO_START_DEF)
@@ -135,7 +143,18 @@ foreach net_name $released {
 puts "ECO mend: $agreed markers on both grids; [llength $released] nets without wires,\
   [llength $kept_released] of them as version 1.0 has them"
 
-# 4. The router
+# 4. The kept nets' wires FIXED
+set changed_set [dict create]
+foreach net_name $changed { dict set changed_set $net_name 1 }
+set kept_raw [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[dict exists $changed_set [$net getName]]} continue
+  dict set kept_raw [$net getName] [wire_retype $net FIXED]
+}
+puts "ECO mend: [dict size $kept_raw] nets with wires as version 1.0 has them set FIXED"
+
+# 5. The router
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -single_step_dr -output_drc $build/reports/${name}_drc.rpt -verbose 1
 drt::step_dr 7 0 3 8 0 8 0.95 3 1
@@ -157,5 +176,21 @@ if {$violations} { stage_error "ECO mend: $violations routing violations left af
 set open [open_count $block]
 if {$open} { stage_error "ECO mend: $open nets without wires after the router" }
 puts "ECO mend: 0 violations after $steps steps"
+
+# 6. The fixed nets as they were, and ROUTED again
+set moved {}
+dict for {net_name raw} $kept_raw {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_raw [$net getWire]] ne $raw} {
+    lappend moved $net_name
+  }
+}
+if {[llength $moved]} {
+  stage_error "ECO mend: the router changed the wires of [llength $moved] fixed nets: [lrange $moved 0 19]"
+}
+dict for {net_name raw} $kept_raw {
+  wire_retype [$block findNet $net_name] ROUTED
+}
+puts "ECO mend: the [dict size $kept_raw] fixed nets' wires unchanged, ROUTED again"
 check_antennas -report_file $build/reports/${name}_antennas.rpt
 save_stage $name

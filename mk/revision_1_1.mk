@@ -109,7 +109,7 @@ $(R)/9_repair.odb: $(R)/stamps/repair
 # the held route's scratch sessions did not see (flow/eco_mend.tcl), with
 # version 1.0's final DEF to tell the changed nets from the kept ones.
 $(B)/10_final.def: $(B)/10_final.odb
-$(R)/stamps/mend: $(R)/9_repair.odb $(B)/10_final.def flow/eco_mend.tcl flow/eco_mend_nets.py $(COMMON) FORCE
+$(R)/stamps/mend: $(R)/9_repair.odb $(B)/10_final.def flow/eco_mend.tcl flow/eco_wire_type.tcl flow/eco_mend_nets.py $(COMMON) FORCE
 	$(stamp)
 $(R)/9_mend.odb: $(R)/stamps/mend
 	BUILD_DIR=$(R) PYTHON=$(PYTHON) ECO_IN=9_repair ECO_OUT=9_mend ECO_START_DEF=$(B)/10_final.def \
