@@ -12,26 +12,32 @@
 # itself, which sees every wire as it is:
 #   1. the nets that differ from version 1.0's (flow/eco_mend_nets.py on
 #      the two DEFs), and the box of their wiring
-#   2. the router's checker over that box on two GCell grids (1.9 and
+#   2. every other net that has wires, and so has them as version 1.0 has
+#      them, gets the FIXED wire type (flow/eco_wire_type.tcl): the router
+#      checks a fixed net's wires but does not rip them up. In run eco11-4,
+#      without this step, the router's sweeps changed the wires of about 490
+#      kept nets, which the frozen check counts as rerouted. The type has to
+#      be set before the router's first command in the session (the check
+#      in 3): the router reads it only when it first loads a net, and in a
+#      trial that set it after the check the router wrote every kept net
+#      again as if the type had not been set.
+#   3. the router's checker over that box on two GCell grids (1.9 and
 #      2.4 um); a marker counts when both report it, since the checker also
 #      reports false markers at the edges of its tiles (on rel-1.1's
 #      database: 388 markers on the route's own grid in the patch's box, 200
 #      on both of the other grids, which are sign-off's)
-#   3. in each marker, the nets that differ from version 1.0 lose their
+#   4. in each marker, the nets that differ from version 1.0 lose their
 #      wires; where none of its nets does, all of its nets do. A net with a
 #      nondefault rule (the clock tree's) keeps its wires.
-#   4. every other net that has wires, and so has them as version 1.0 has
-#      them, gets the FIXED wire type (flow/eco_wire_type.tcl): the router
-#      checks a fixed net's wires but does not rip them up. In run eco11-4,
-#      without this step, the router's sweeps changed the wires of about 490
-#      kept nets, which the frozen check counts as rerouted.
 #   5. the router's step commands (kept by the router for its own
 #      development and left out of its help, as in flow/eco_route.tcl): one
 #      sweep in rip-up mode 3, which routes the open nets around the others,
 #      then sweeps in mode 0, which route again the nets in violations that
 #      are not fixed, until none is left
-#   6. the fixed nets' wires are compared with what they were before the
-#      router, and get the ROUTED type again.
+#   6. the fixed nets get the ROUTED type again, and the DEFs before and
+#      after the stage must show each of them with the same wiring.
+# On a failure after the router, the database is written as NAME_failed.odb
+# for the record.
 source flow/lib.tcl
 source flow/eco_wire_type.tcl
 set input $::env(ECO_IN)
@@ -40,6 +46,12 @@ set start_def $::env(ECO_START_DEF)
 set objects $build/objects
 read_db $build/$input.odb
 set block [ord::get_db_block]
+
+proc mend_fail {message} {
+  global build name
+  write_db $build/${name}_failed.odb
+  stage_error $message
+}
 
 proc open_count {block} {
   set open 0
@@ -56,7 +68,6 @@ if {$open} { stage_error "ECO mend: $open nets without wires in $input" }
 # 1. Nets that differ from version 1.0's
 write_def $objects/${name}_in.def
 exec $::env(PYTHON) flow/eco_mend_nets.py $start_def $objects/${name}_in.def $objects/${name}_changed.txt >@ stdout 2>@ stderr
-file delete $objects/${name}_in.def
 set handle [open $objects/${name}_changed.txt]
 set lines [split [string trim [read $handle]] \n]
 close $handle
@@ -64,7 +75,20 @@ set box [lrange [lindex $lines end] 1 end]
 if {[lindex [lindex $lines end] 0] ne "box" || [llength $box] != 4} { stage_error "ECO mend: no box in ${name}_changed.txt" }
 set changed [lrange $lines 0 end-1]
 
-# 2. Markers that both grids report
+# 2. The kept nets' wires FIXED, before the router's first session reads
+# them: it reads a net's type only when it first loads the net, and the
+# check below is that first load
+set changed_set [dict create]
+foreach net_name $changed { dict set changed_set $net_name 1 }
+set kept_raw [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[dict exists $changed_set [$net getName]]} continue
+  dict set kept_raw [$net getName] [wire_retype $net FIXED]
+}
+puts "ECO mend: [dict size $kept_raw] nets with wires as version 1.0 has them set FIXED"
+
+# 3. Markers that both grids report
 set grid [$block getGCellGrid]
 if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
   stage_error "ECO mend: the GCell grid has more than one pattern, which this stage does not restore"
@@ -107,7 +131,7 @@ $grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] [expr {[lindex $grid_
 $grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
 if {[$grid getGridX] ne $grid_x || [$grid getGridY] ne $grid_y} { stage_error "ECO mend: the GCell grid was not restored" }
 
-# 3. Nets that lose their wires
+# 4. Nets that lose their wires
 set agreed 0
 set released {}
 set kept_released {}
@@ -139,20 +163,10 @@ set kept_released [lsort -unique $kept_released]
 foreach net_name $released {
   set net [$block findNet $net_name]
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict unset kept_raw $net_name
 }
 puts "ECO mend: $agreed markers on both grids; [llength $released] nets without wires,\
   [llength $kept_released] of them as version 1.0 has them"
-
-# 4. The kept nets' wires FIXED
-set changed_set [dict create]
-foreach net_name $changed { dict set changed_set $net_name 1 }
-set kept_raw [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[dict exists $changed_set [$net getName]]} continue
-  dict set kept_raw [$net getName] [wire_retype $net FIXED]
-}
-puts "ECO mend: [dict size $kept_raw] nets with wires as version 1.0 has them set FIXED"
 
 # 5. The router
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -172,25 +186,36 @@ foreach {drc_cost marker_cost fixed_cost} {8 32 16 16 32 32 32 32 80} {
 }
 set violations [drt::detailed_route_num_drvs]
 drt::step_end
-if {$violations} { stage_error "ECO mend: $violations routing violations left after $steps steps" }
+if {$violations} { mend_fail "ECO mend: $violations routing violations left after $steps steps" }
 set open [open_count $block]
-if {$open} { stage_error "ECO mend: $open nets without wires after the router" }
+if {$open} { mend_fail "ECO mend: $open nets without wires after the router" }
 puts "ECO mend: 0 violations after $steps steps"
 
 # 6. The fixed nets as they were, and ROUTED again
-set moved {}
+# A fixed net whose raw wire data the router left as they were gets ROUTED
+# again op for op. The router may also have written a fixed net again with
+# the same shapes in another order or type: such a net gets ROUTED too, and
+# the DEFs before and after the stage must show every fixed net with the
+# same pins and wiring statements.
+set untouched 0
+set rewritten 0
 dict for {net_name raw} $kept_raw {
   set net [$block findNet $net_name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_raw [$net getWire]] ne $raw} {
-    lappend moved $net_name
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    mend_fail "ECO mend: the fixed net $net_name lost its wires"
   }
+  if {[wire_raw [$net getWire]] eq $raw} { incr untouched } else { incr rewritten }
+  wire_retype $net ROUTED
 }
-if {[llength $moved]} {
-  stage_error "ECO mend: the router changed the wires of [llength $moved] fixed nets: [lrange $moved 0 19]"
+set handle [open $objects/${name}_fixed.txt w]
+puts $handle [join [dict keys $kept_raw] \n]
+close $handle
+write_def $objects/${name}_out.def
+if {[catch {exec $::env(PYTHON) flow/eco_mend_nets.py --same $objects/${name}_in.def $objects/${name}_out.def $objects/${name}_fixed.txt} result]} {
+  mend_fail "ECO mend: the router changed fixed nets:\n[join [lrange [split $result \n] 0 20] \n]"
 }
-dict for {net_name raw} $kept_raw {
-  wire_retype [$block findNet $net_name] ROUTED
-}
-puts "ECO mend: the [dict size $kept_raw] fixed nets' wires unchanged, ROUTED again"
+puts $result
+file delete $objects/${name}_in.def $objects/${name}_out.def
+puts "ECO mend: [dict size $kept_raw] fixed nets ROUTED again with the wiring they had, $untouched of them as the router found them and $rewritten written again by it"
 check_antennas -report_file $build/reports/${name}_antennas.rpt
 save_stage $name

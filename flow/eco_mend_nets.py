@@ -5,7 +5,12 @@ the names of the ECO database's signal nets that are new or whose pins or
 wiring differ, one a line, and, on the last line, 'box X1 Y1 X2 Y2': the
 box of those nets' wiring points in database units.
 
+With --same, it reads a file of net names instead and writes nothing: it
+lists the named nets whose pins or wiring differ between the two DEFs and
+exits with 1 if there is any.
+
 usage: eco_mend_nets.py START_DEF ECO_DEF OUT
+       eco_mend_nets.py --same BEFORE_DEF AFTER_DEF NAMES
 """
 import re
 import sys
@@ -32,9 +37,13 @@ def nets(path):
         match = re.match(r"\s*- (\S+) ", text)
         if not match:
             raise SystemExit(f"eco_mend_nets: unparsed net entry in {path}: {text[:80]}")
-        at = text.find("+ ROUTED")
-        head = text if at < 0 else text[:at]
-        wiring = "" if at < 0 else text[at + len("+ ROUTED"):]
+        # Regular wiring starts with ROUTED, or FIXED while the mend holds
+        # the net; the type is not part of the comparison
+        wired = re.search(r"\+ (ROUTED|FIXED)\b", text)
+        head = text if not wired else text[:wired.start()]
+        wiring = "" if not wired else text[wired.end():].rstrip().rstrip(";")
+        if re.search(r"\+ (ROUTED|FIXED|COVER|SHIELD|NOSHIELD)\b", wiring):
+            raise SystemExit(f"eco_mend_nets: more than one wiring type in {path}: {text[:80]}")
         statements = sorted(part.strip() for part in re.split(r"\bNEW\b", wiring) if part.strip())
         pins = sorted(re.findall(r"\( (\S+ \S+) \)", head))
         result[match.group(1)] = (pins, statements)
@@ -43,7 +52,21 @@ def nets(path):
     return result
 
 
+def same(before_def, after_def, names_file):
+    """Exit 1 if any named net differs between the two DEFs."""
+    with open(names_file) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    before, after = nets(before_def), nets(after_def)
+    differ = [name for name in names if before.get(name) is None or before.get(name) != after.get(name)]
+    print(f"eco_mend_nets: {len(differ)} of {len(names)} named nets differ")
+    for name in differ:
+        print(name)
+    sys.exit(1 if differ else 0)
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--same":
+        same(*sys.argv[2:])
     if len(sys.argv) != 4:
         raise SystemExit(__doc__)
     start, eco = nets(sys.argv[1]), nets(sys.argv[2])

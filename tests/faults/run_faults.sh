@@ -94,5 +94,12 @@ awk '$1 == 4 { $2 -= 1; moved = $NF; NF -= 1 } $1 == 5 { $2 += 1; $0 = $0 " " mo
 expect pass "scan_shift fixture" env NETLIST=$netlist SCAN_CHAINS=$out/scan_chains.txt scripts/scan_shift.sh
 expect fail "scan_shift moved cell" env NETLIST=$netlist SCAN_CHAINS=$out/scan_chains_moved.txt scripts/scan_shift.sh
 
+# The mend stage's comparison of held nets: net a only changes its wiring
+# type and statement order, net b moves
+expect pass "eco_mend_nets same wiring" python3 flow/eco_mend_nets.py --same \
+  tests/cases/mend_before.def tests/cases/mend_after.def tests/cases/mend_kept.txt
+expect fail "eco_mend_nets moved net" python3 flow/eco_mend_nets.py --same \
+  tests/cases/mend_before.def tests/cases/mend_after.def tests/cases/mend_moved.txt
+
 echo "faults: $passed passed, $failed failed"
 [ $failed -eq 0 ]
