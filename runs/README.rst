@@ -264,3 +264,14 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 (routing, drc and lvs pass); 507,641 um of wire; 1,664 nets rerouted against 1,200
      - eco_1_1.rst
+   * - eco11-5
+     - 59c409f (mend with the kept nets fixed, by hand with make's settings) on rel-1.1's repaired database, in rel-1.1's clean clone
+     - mend: 207 markers, 175 changed nets unrouted, 115,812 kept nets set FIXED after the check, router steps 1,295, 692, 58, 0 violations; stopped: the router had written all 115,812 kept nets again
+     - as rel-1.1 (revision 1.1)
+     - not recorded
+     - not timed
+     - not measured
+     - not timed
+     - none
+     - 0 router violations; no database kept
+     - eco_1_1.rst

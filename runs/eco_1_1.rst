@@ -758,3 +758,73 @@ scratch session first, with obstructions at the 207 markers, and giving
 the ECO router only mode 0 steps with a high cost on fixed and kept
 shapes, would be the next trial; then one unbroken ``make signoff`` from a
 clean checkout.
+
+Which kept nets the mend changed
+--------------------------------
+
+Read in the next session, from rel-1.1's repaired database (``9_repair``,
+written out as DEF) and eco11-4's ``10_final.def``, with
+``flow/eco_mend_nets.py``: 941 nets differ between the two, and 498 of them
+had the wiring of version 1.0 before the mend. The six that were read
+statement by statement keep their pins and have new segments and vias near
+the markers (``_001829_``: its M3 and M4 path at x = 87.885 um replaced by
+one at 87.381 um), so the router's mode 0 steps ripped them up and routed
+them again. Counted against ``9_repair`` the change is 941 nets, against
+version 1.0 (as the frozen check counts) 1,664.
+
+Run eco11-5: the mend with the kept nets fixed
+----------------------------------------------
+
+The detailed router does not rip up a net whose wiring it reads with the
+FIXED type (``canRipup`` in the router's source, OpenROAD's drt). Commit
+59c409f gave the mend stage that step: every net whose wiring equals
+version 1.0's is encoded again with the FIXED type
+(``flow/eco_wire_type.tcl``, which stops unless the new wire's raw data equal
+the old in everything but the path ops' type bits) before the router, and
+with ROUTED after it, with a stop if any of them changed. The encoding was
+first run on all 116,669 routed nets of rel-1.1's repaired database, FIXED
+and back, and every net's raw data came back unchanged (370 s).
+
+The stage ran by hand in rel-1.1's clean clone with make's settings (eight
+threads, ``ECO_OUT=9_mend_fx``) on rel-1.1's repaired database, 03:42 to
+04:48:
+
+::
+
+    ECO mend: 207 markers on both grids; 175 nets without wires, 0 of them as version 1.0 has them
+    ECO mend: 115812 nets with wires as version 1.0 has them set FIXED
+    ECO mend: step 1 (mode 3), 1295 violations
+    ECO mend: step 2 (mode 0), 692 violations
+    ECO mend: step 3 (mode 0), 58 violations
+    ECO mend: step 4 (mode 0), 0 violations
+    FLOW ERROR: ECO mend: the router changed the wires of 115812 fixed nets: _000000_ _000002_ ...
+
+The violation counts were eco11-4's, step for step, and the router had
+written every fixed net again: it had not read the type. The stage set the
+type after its check on the two grids, and the check is the router's first
+command in the session. In the router's source the wire type is decoded
+only when a net is first loaded, and a net that already has its wiring in
+the router's copy is not read again. The database was not kept, since the
+stage stopped before writing it.
+
+The order was tried on a small routed block, ORFS's ``gcd`` for ASAP7
+built on this machine (``5_route.odb``, 431 routed nets): 40 nets with three or
+more pins lost their wires, and the mend's router steps (one mode 3 step,
+then mode 0 steps) routed them again with no violation left in each case.
+The DEFs before and after, compared net by net:
+
+::
+
+    no type set:                                 12 of 391 other routed nets changed
+    FIXED set on the 391 before the first check:   0 changed
+    FIXED set after a first check:                12 changed (the same 12)
+
+Commit 8115690 sets the type before the check, so the check loads the
+kept nets as fixed. After the router the kept nets get ROUTED again, and
+``eco_mend_nets.py --same`` compares the DEFs before and after the stage and
+stops it if any kept net's pins or wiring differ (its bad input is in
+``tests/cases``: ``faults: 13 passed, 0 failed``). A mend that fails after
+the router now writes its database as ``9_mend_failed.odb``. The same
+commit stops ``eco_mend_nets.py`` from counting a net as changed for the
+``;`` after its last statement, which had marked 4 of eco11-4's 945 nets.
+

@@ -43,7 +43,11 @@ router repair them, and that router's steps changed the wires of about
 490 kept nets. The verdict of eco11-4 reads `SIGNOFF FAIL ... failed:
 routing, drc, lvs; open: goals` only because rel-1.1's pending rows for
 those three were still listed; they are removed. Every own check of the
-revision passed.
+revision passed. Commit 8115690 makes the mend stage hold every kept net
+(the router does not rip up a net whose wiring has the FIXED type, when it
+reads that type before its first command); a trial of the stage on a small
+routed block kept all other nets, but no sign-off run of the revision has
+used it yet (runs/eco_1_1.rst, run eco11-5).
 
 ### Version 1.0
 
