@@ -275,3 +275,25 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 router violations; no database kept
      - eco_1_1.rst
+   * - eco11-6
+     - f5ffcb1 (mend stage of 8115690, by hand with make's settings) on rel-1.1's repaired database, in rel-1.1's clean clone; ``signoff run -D stage=9_mend_fx --only frozen,goals,routing``
+     - mend: 207 markers, 175 changed nets unrouted, 115,812 kept nets FIXED before the check, router steps 1,243, 795, 109, 17, 1, 1, 0 violations, every kept net unchanged (60 minutes, 40.5 GB)
+     - as rel-1.1 (revision 1.1)
+     - not recorded
+     - not timed
+     - not measured
+     - not timed
+     - none
+     - 0 router violations; 857 new or changed and 316 removed nets against version 1.0 (1,173); frozen 7 of 7
+     - eco_1_1.rst
+   * - eco11-7
+     - fresh clone of 59c409f, its flow files moved to 8115690 during version 1.0's detailed route; ``make signoff THREADS=8 SIGNOFF_JOBS=8``, paused 07:31 to 08:52 for eco11-6
+     - running when this was written: version 1.0's detailed route (26,905 violations at iteration 0, as rel-1.1) and ECO route (28 open nets, 229, 53, 0 violations, as rel-1.1) done
+     - not yet recorded
+     - not yet recorded
+     - not yet recorded
+     - not yet recorded
+     - not yet recorded
+     - none
+     - not yet recorded
+     - eco_1_1.rst

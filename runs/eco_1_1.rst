@@ -828,3 +828,46 @@ the router now writes its database as ``9_mend_failed.odb``. The same
 commit stops ``eco_mend_nets.py`` from counting a net as changed for the
 ``;`` after its last statement, which had marked 4 of eco11-4's 945 nets.
 
+Run eco11-6: the mend with the kept nets fixed from the start
+-------------------------------------------------------------
+
+The stage of commit 8115690 ran by hand in rel-1.1's clean clone (updated
+to f5ffcb1, whose flow files are 8115690's) with make's settings (eight
+threads, ``ECO_OUT=9_mend_fx``) on rel-1.1's repaired database, 07:39 to
+08:39, beside a paused ``make signoff`` of another clone:
+
+::
+
+    eco_mend_nets: 857 of 116674 nets new or changed, 316 of version 1.0's gone
+    ECO mend: 115812 nets with wires as version 1.0 has them set FIXED
+    ECO mend: check on a grid of 1900: 462 markers
+    ECO mend: check on a grid of 2400: 408 markers
+    ECO mend: 207 markers on both grids; 175 nets without wires, 0 of them as version 1.0 has them
+    ECO mend: step 1 (mode 3), 1243 violations
+    ECO mend: step 2 (mode 0), 795 violations
+    ECO mend: step 3 (mode 0), 109 violations
+    ECO mend: step 4 (mode 0), 17 violations
+    ECO mend: step 5 (mode 0), 1 violations
+    ECO mend: step 6 (mode 0), 1 violations
+    ECO mend: step 7 (mode 0), 0 violations
+    ECO mend: 0 violations after 7 steps
+    eco_mend_nets: 0 of 115812 named nets differ
+    ECO mend: 115812 fixed nets ROUTED again with the wiring they had, 115812 of them as the router found them and 0 written again by it
+    [INFO ANT-0002] Found 0 net violations.
+    wall 60 minutes, peak 40.5 GB (resident)
+
+With the kept nets fixed, the router needed seven steps where eco11-4 needed
+four, and held every kept wire: the raw wire data of all 115,812 kept
+nets were as before the router, and the DEFs before and after the stage
+agree on each of them. Against version 1.0's final DEF the mended
+database has 857 new or changed nets and 316 removed ones, 1,173 in all,
+as rel-1.1 before the mend: the mend adds no rerouted net.
+
+The revision's sign-off checks on that database, without the finish
+stage (``signoff run signoff/arabis_rng_1_1.toml -D stage=9_mend_fx
+--only frozen,goals,routing -j 6 --out build/signoff/fx``), 08:49 on:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 305 s
+

@@ -43,11 +43,14 @@ router repair them, and that router's steps changed the wires of about
 490 kept nets. The verdict of eco11-4 reads `SIGNOFF FAIL ... failed:
 routing, drc, lvs; open: goals` only because rel-1.1's pending rows for
 those three were still listed; they are removed. Every own check of the
-revision passed. Commit 8115690 makes the mend stage hold every kept net
-(the router does not rip up a net whose wiring has the FIXED type, when it
-reads that type before its first command); a trial of the stage on a small
-routed block kept all other nets, but no sign-off run of the revision has
-used it yet (runs/eco_1_1.rst, run eco11-5).
+revision passed. Commit 8115690 makes the mend stage hold every kept net:
+the router does not rip up a net whose wiring has the FIXED type, when it
+reads that type before its first command. In run eco11-6 that stage
+repaired rel-1.1's 207 violations in seven router steps with all 115,812
+kept nets unchanged, so the mended database reroutes 1,173 nets, and the
+revision's frozen check passed on it (runs/eco_1_1.rst). No whole sign-off
+run and no `make signoff` from a clean checkout has yet built the revision
+with that stage, so revision 1.1 stays not signed off.
 
 ### Version 1.0
 
@@ -219,9 +222,11 @@ with no moved cell, and `routing`, `drc` and `lvs` failed on the held
 route's corner spacings and two shorts, with 1,173 nets rerouted against
 1,000 (runs/eco_1_1.rst). Run eco11-4 added the mend stage to rel-1.1's
 database: routing, DRC and LVS then found no fault and every other check
-passed, but the mend's router changed the wires of about 490 kept nets,
-and the change rerouted 1,664 nets against 1,200. Revision 1.1 is
-therefore not signed off.
+passed, but the mend's router changed the wires of 498 kept nets, and
+the change rerouted 1,664 nets against 1,200. Since 8115690 the mend holds
+the kept nets, and in run eco11-6 its database rerouted 1,173 nets and
+passed the frozen check; it has not had a whole sign-off run. Revision 1.1
+is therefore not signed off.
 
 The picture [doc/layout_1_1.png](doc/layout_1_1.png) shows run rel-1.1's
 finished database (the mend of eco11-4 moved and added no cell, so its
@@ -271,18 +276,26 @@ Known limits of the revision:
   database's checker shows all 207. Checking each run's wires in the ECO
   database and routing the failed nets again (run eco11-3) did not
   converge. The mend stage (`flow/eco_mend.tcl`) repairs them with the ECO
-  database's router, which routes the 175 changed nets in violations again
-  and also rips up kept nets beside them (67 minutes, 36.2 GB at eight
-  threads in eco11-4); how to keep its rip-ups to the changed nets is
-  open. The held wiring drops the clock nets' nondefault spacing, so the router keeps
+  database's router, which routes the 175 changed nets in violations again.
+  In eco11-4 it also ripped up 498 kept nets beside them; since 8115690
+  it gives every kept net the FIXED wire type before the router reads the
+  database, and in eco11-6 it held all 115,812 of them (60 minutes,
+  40.5 GB at eight threads). The held wiring drops the clock nets' nondefault spacing, so the router keeps
   only the default spacing to them. A scratch DEF cropped to the cells near
   the open nets (`HELD_ROUTE_REACH`) was read back but has not routed a
   revision, so the flow keeps every cell.
 - Run eco11-4's mend stage ran by hand on rel-1.1's repaired database,
   with make's settings and the committed scripts, and the stamps were
   refreshed by hand before `make signoff-1-1` went on from the finish
-  stage. No run has yet built the revision with the mend stage from a
-  clean checkout.
+  stage. Run eco11-6's mend also ran by hand, and only the frozen, goals
+  and routing checks have judged its database, before the finish stage.
+  No run has yet built the revision with the mend stage from a clean
+  checkout.
+- The FIXED type is set by encoding each kept net's wire again op by op
+  (`flow/eco_wire_type.tcl`), since OpenDB has no call that changes it.
+  The stage stops unless each new wire equals the old in everything but the
+  type bits, and that stop has not been seen on a bad input; the DEF
+  comparison after the router has (tests/faults).
 - Run rel-1.1 did not build the revision in one unbroken `make signoff`.
   The held route stopped on one short after its third run, the limit then;
   with the limit raised to five the stage went on by hand from the
@@ -316,15 +329,20 @@ sign-off configuration, run record and hand-off set. Its sign-off run in
 eco11-4 found no routing, DRC or LVS fault and passed every check but
 `goals`, and every own check passed.
 
-Open: revision 1.1's `goals` check (1,664 nets rerouted against 1,200, in
-signoff/pending), so the revision is not signed off. With the pending list
-as it now stands (ccdc1a5), `--only routing,drc,lvs,frozen,goals` on the
-same database passed routing, drc, lvs and frozen and failed goals
-(runs/eco_1_1.rst); no whole sign-off run has been made with that list.
+Open: revision 1.1's sign-off. Its last whole sign-off run (eco11-4)
+failed `goals` with 1,664 nets rerouted against 1,200. The mend stage of
+8115690 holds the kept nets, and its database in run eco11-6 rerouted
+1,173 nets; only the frozen, goals and routing checks have judged it, so
+the revision is not signed off. With rel-1.1's stale rows gone (ccdc1a5),
+`--only routing,drc,lvs,frozen,goals` on eco11-4's database passed
+routing, drc, lvs and frozen and failed goals (runs/eco_1_1.rst).
 A `make signoff` from a clean checkout that builds version 1.0 and the
 revision in one unbroken run has not been done: in rel-1.1 version 1.0's
 part passed whole and the revision's held route needed a fourth run by
-hand, and in eco11-4 the mend stage ran by hand. Version 1.0 has nothing open that the sign-off command or the own
+hand, and in eco11-4 and eco11-6 the mend stage ran by hand. Run eco11-7,
+a `make signoff` in a fresh clone of 59c409f whose flow files moved to
+8115690 during version 1.0's detailed route, was paused for eco11-6 and
+was still running when this was written. Version 1.0 has nothing open that the sign-off command or the own
 checks judge. The known limits above stay as they are written.
 
 Earlier runs: trial-11 (commits 7dbe255, 426fffe and 3a16062) was the first
