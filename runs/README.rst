@@ -284,7 +284,7 @@ ran on; the records beside this file give the cause and the fix.
      - not measured
      - not timed
      - none
-     - 0 router violations; 857 new or changed and 316 removed nets against version 1.0 (1,173); frozen 7 of 7
+     - 0 router violations; 857 new or changed and 316 removed nets against version 1.0 (1,173); frozen 7 of 7; routing check: 2 shorts (rel-1.1's two)
      - eco_1_1.rst
    * - eco11-7
      - fresh clone of 59c409f, its flow files moved to 8115690 during version 1.0's detailed route; ``make signoff THREADS=8 SIGNOFF_JOBS=8``, paused 07:31 to 08:52 for eco11-6

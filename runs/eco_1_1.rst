@@ -870,4 +870,31 @@ stage (``signoff run signoff/arabis_rng_1_1.toml -D stage=9_mend_fx
 ::
 
     PASS  frozen       7 of 7 items passed, 305 s
+            note: placement: frozen.except allows 316 changes
+    FAIL  routing      3 of 5 items passed, 1493 s
+            fail rules/Short/M2: 2 ...: clknet_leaf_69_root_clk_regs and eco_118_y at 87.910 109.809 um,
+                 eco_36_y and net9986 at 89.991 108.621 um
+            fail shorts: 2 shorts: ...
+    ERROR goals        4 of 7 items passed, 0 s
+            error bench_subcarriers_per_cycle: this run measured no figure ...
+            (and die_area_um2, bench_max_record_latency_cycles: checks not run)
+    figures: wire_length_um=5.0763e+05
+
+The goals check could not judge the bench and die figures, whose checks
+were left out of the run; it printed no failure of the change's size.
+The routing check found rel-1.1's two shorts again, at the same places,
+and no corner spacing. In the mended DEF each is a VIA23 of a new net
+whose M2 enclosure sits on a kept net's M2 wire: ``eco_118_y`` at
+(87.813, 109.809) um on the clock leaf net's wire from 87.489 to 90.333 um,
+``eco_36_y`` at (89.829, 108.621) um on ``net9986``'s wire from 89.649 to
+90.693 um. Both new nets had lost their wires in step 4 and were routed
+again by the router, which ended with no violation: with the kept nets
+fixed, the router did not report these two shorts against their wires.
+In eco11-4, with the kept nets free, the router cleared both by moving the
+kept nets. Whether the router misses every short against a fixed net's
+wires, or only these, was not worked out.
+
+Next: leave the kept nets that a short names free, and check the mended
+database again in a session of its own, since the router's own count
+does not see these shorts.
 

@@ -48,9 +48,11 @@ the router does not rip up a net whose wiring has the FIXED type, when it
 reads that type before its first command. In run eco11-6 that stage
 repaired rel-1.1's 207 violations in seven router steps with all 115,812
 kept nets unchanged, so the mended database reroutes 1,173 nets, and the
-revision's frozen check passed on it (runs/eco_1_1.rst). No whole sign-off
-run and no `make signoff` from a clean checkout has yet built the revision
-with that stage, so revision 1.1 stays not signed off.
+revision's frozen check passed on it; but its routing check found
+rel-1.1's two shorts again, new nets' vias on two kept nets' wires, which
+the router did not report against fixed wires (runs/eco_1_1.rst). No
+whole sign-off run and no `make signoff` from a clean checkout has yet
+built the revision with that stage, so revision 1.1 stays not signed off.
 
 ### Version 1.0
 
@@ -280,7 +282,9 @@ Known limits of the revision:
   In eco11-4 it also ripped up 498 kept nets beside them; since 8115690
   it gives every kept net the FIXED wire type before the router reads the
   database, and in eco11-6 it held all 115,812 of them (60 minutes,
-  40.5 GB at eight threads). The held wiring drops the clock nets' nondefault spacing, so the router keeps
+  40.5 GB at eight threads), but then two of rel-1.1's shorts, where a new
+  net's via lands on a kept net's wire, stayed, and the router did not
+  report them against the fixed wires. The held wiring drops the clock nets' nondefault spacing, so the router keeps
   only the default spacing to them. A scratch DEF cropped to the cells near
   the open nets (`HELD_ROUTE_REACH`) was read back but has not routed a
   revision, so the flow keeps every cell.
@@ -332,8 +336,9 @@ eco11-4 found no routing, DRC or LVS fault and passed every check but
 Open: revision 1.1's sign-off. Its last whole sign-off run (eco11-4)
 failed `goals` with 1,664 nets rerouted against 1,200. The mend stage of
 8115690 holds the kept nets, and its database in run eco11-6 rerouted
-1,173 nets; only the frozen, goals and routing checks have judged it, so
-the revision is not signed off. With rel-1.1's stale rows gone (ccdc1a5),
+1,173 nets and passed the frozen check, but left two shorts (routing
+check); only those checks have judged it, so the revision is not signed
+off. With rel-1.1's stale rows gone (ccdc1a5),
 `--only routing,drc,lvs,frozen,goals` on eco11-4's database passed
 routing, drc, lvs and frozen and failed goals (runs/eco_1_1.rst).
 A `make signoff` from a clean checkout that builds version 1.0 and the
