@@ -40,6 +40,7 @@
 # for the record.
 source flow/lib.tcl
 source flow/eco_wire_type.tcl
+source flow/eco_mend_lib.tcl
 set input $::env(ECO_IN)
 set name $::env(ECO_OUT)
 set start_def $::env(ECO_START_DEF)
@@ -66,90 +67,51 @@ set open [open_count $block]
 if {$open} { stage_error "ECO mend: $open nets without wires in $input" }
 
 # 1. Nets that differ from version 1.0's
-write_def $objects/${name}_in.def
-exec $::env(PYTHON) flow/eco_mend_nets.py $start_def $objects/${name}_in.def $objects/${name}_changed.txt >@ stdout 2>@ stderr
-set handle [open $objects/${name}_changed.txt]
-set lines [split [string trim [read $handle]] \n]
-close $handle
-set box [lrange [lindex $lines end] 1 end]
-if {[lindex [lindex $lines end] 0] ne "box" || [llength $box] != 4} { stage_error "ECO mend: no box in ${name}_changed.txt" }
-set changed [lrange $lines 0 end-1]
+lassign [mend_changed $name $start_def] changed box
 
 # 2. The kept nets' wires FIXED, before the router's first session reads
 # them: it reads a net's type only when it first loads the net, and the
 # check below is that first load
+# The kept nets that an earlier check in a session of its own named in a
+# violation (MEND_FREE, flow/eco_mend_check.tcl) stay free: the router does
+# not report a short of its own new wires against a fixed net's wire (run
+# eco11-6), so only a free net lets it see and clear one.
 set changed_set [dict create]
 foreach net_name $changed { dict set changed_set $net_name 1 }
+set free {}
+if {[info exists ::env(MEND_FREE)] && $::env(MEND_FREE) ne ""} {
+  set handle [open $::env(MEND_FREE)]
+  set free [split [string trim [read $handle]]]
+  close $handle
+}
 set kept_raw [dict create]
+set kept_free 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   if {[dict exists $changed_set [$net getName]]} continue
+  if {[$net getName] in $free} { incr kept_free; continue }
   dict set kept_raw [$net getName] [wire_retype $net FIXED]
 }
-puts "ECO mend: [dict size $kept_raw] nets with wires as version 1.0 has them set FIXED"
+if {$kept_free != [llength $free]} { stage_error "ECO mend: [llength $free] nets named free, $kept_free of them kept nets with wires" }
+puts "ECO mend: [dict size $kept_raw] nets with wires as version 1.0 has them set FIXED, $kept_free left free"
 
 # 3. Markers that both grids report
-set grid [$block getGCellGrid]
-if {[$grid getNumGridPatternsX] != 1 || [$grid getNumGridPatternsY] != 1} {
-  stage_error "ECO mend: the GCell grid has more than one pattern, which this stage does not restore"
-}
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set die [$block getDieArea]
-set seen {}
-foreach gcell {1900 2400} {
-  $grid resetGrid
-  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $gcell}] $gcell
-  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $gcell}] $gcell
-  set check_file $build/reports/${name}_check_$gcell.rpt
-  file delete $check_file
-  drt::check_drc -box $box -output_file $check_file -marker_name mend_check_$gcell
-  set category [$block findMarkerCategory mend_check_$gcell]
-  set counted [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
-  set markers {}
-  if {[file exists $check_file]} {
-    set handle [open $check_file]
-    set report [read $handle]
-    close $handle
-    foreach {line type sources where} [regexp -all -inline \
-      {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = ([^\n]*)} $report] {
-      lappend markers [list [string trim $type] [string trim $sources] [string trim $where]]
-    }
-  } elseif {$counted} {
-    stage_error "ECO mend: the check on grid $gcell wrote no report"
-  }
-  if {[llength $markers] != $counted} {
-    stage_error "ECO mend: the check on grid $gcell has $counted markers, its report [llength $markers]"
-  }
-  puts "ECO mend: check on a grid of $gcell: $counted markers"
-  lappend seen $markers
-  if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
-}
-# The router's own grid again
-$grid resetGrid
-$grid addGridPatternX [lindex $grid_x 0] [llength $grid_x] [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-$grid addGridPatternY [lindex $grid_y 0] [llength $grid_y] [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-if {[$grid getGridX] ne $grid_x || [$grid getGridY] ne $grid_y} { stage_error "ECO mend: the GCell grid was not restored" }
+set agreed_markers [mend_markers $block $box $name]
 
 # 4. Nets that lose their wires
 set agreed 0
 set released {}
 set kept_released {}
-foreach marker [lindex $seen 0] {
-  if {$marker ni [lindex $seen 1]} continue
+foreach marker $agreed_markers {
   incr agreed
   puts "ECO mend: [join $marker {, }]"
   set nets {}
-  foreach source [split [lindex $marker 1]] {
-    if {![regsub {^net:} $source {} source]} continue
-    set net [$block findNet $source]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getNonDefaultRule] ne "NULL"} continue
-    lappend nets $source
+  foreach net_name [marker_nets $block $marker] {
+    if {[[$block findNet $net_name] getNonDefaultRule] eq "NULL"} { lappend nets $net_name }
   }
   set new {}
   foreach net_name $nets {
-    if {$net_name in $changed} { lappend new $net_name }
+    if {[dict exists $changed_set $net_name]} { lappend new $net_name }
   }
   if {[llength $new]} {
     lappend released {*}$new

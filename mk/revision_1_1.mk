@@ -107,14 +107,29 @@ $(R)/9_repair.odb: $(R)/stamps/repair
 
 # Mend: the detailed router of the ECO database repairs the violations that
 # the held route's scratch sessions did not see (flow/eco_mend.tcl), with
-# version 1.0's final DEF to tell the changed nets from the kept ones.
+# version 1.0's final DEF to tell the changed nets from the kept ones, and
+# holds the kept nets with the FIXED wire type. The router counts no short
+# against a fixed net's wires, so each run's database is checked in a
+# session of its own (flow/eco_mend_check.tcl); where that check finds
+# markers, the mend runs again with the kept nets that they name left free,
+# three runs at most.
 $(B)/10_final.def: $(B)/10_final.odb
-$(R)/stamps/mend: $(R)/9_repair.odb $(B)/10_final.def flow/eco_mend.tcl flow/eco_wire_type.tcl flow/eco_mend_nets.py $(COMMON) FORCE
+MEND_FILES := flow/eco_mend.tcl flow/eco_mend_lib.tcl flow/eco_mend_check.tcl flow/eco_wire_type.tcl flow/eco_mend_nets.py
+$(R)/stamps/mend: $(R)/9_repair.odb $(B)/10_final.def $(MEND_FILES) $(COMMON) FORCE
 	$(stamp)
 $(R)/9_mend.odb: $(R)/stamps/mend
-	BUILD_DIR=$(R) PYTHON=$(PYTHON) ECO_IN=9_repair ECO_OUT=9_mend ECO_START_DEF=$(B)/10_final.def \
-	  $(OPENROAD) flow/eco_mend.tcl 2>&1 | tee $(R)/logs/9_mend.log
-	@test -s $@
+	BUILD_DIR=$(R) PYTHON=$(PYTHON) ECO_IN=9_repair ECO_OUT=9_mend_1 ECO_START_DEF=$(B)/10_final.def \
+	  $(OPENROAD) flow/eco_mend.tcl 2>&1 | tee $(R)/logs/9_mend_1.log
+	for run in 1 2 3; do \
+	  BUILD_DIR=$(R) PYTHON=$(PYTHON) ECO_IN=9_mend_$$run ECO_START_DEF=$(B)/10_final.def \
+	    $(OPENROAD) flow/eco_mend_check.tcl 2>&1 | tee $(R)/logs/9_mend_$${run}_check.log; \
+	  if [ "$$(cat $(R)/objects/9_mend_$${run}_check.txt)" = 0 ]; then \
+	    cp $(R)/9_mend_$$run.v $(R)/9_mend.v; cp $(R)/9_mend_$$run.odb $(R)/9_mend.odb; exit 0; \
+	  fi; \
+	  if [ $$run = 3 ]; then echo "ECO mend: markers left after three runs"; exit 1; fi; \
+	  BUILD_DIR=$(R) PYTHON=$(PYTHON) ECO_IN=9_mend_$$run ECO_OUT=9_mend_$$((run + 1)) ECO_START_DEF=$(B)/10_final.def \
+	    MEND_FREE=$(R)/objects/9_mend_$${run}_free.txt $(OPENROAD) flow/eco_mend.tcl 2>&1 | tee $(R)/logs/9_mend_$$((run + 1)).log; \
+	done
 
 $(R)/stamps/final: $(R)/9_mend.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
