@@ -284,16 +284,16 @@ ran on; the records beside this file give the cause and the fix.
      - not measured
      - not timed
      - none
-     - 0 router violations; 857 new or changed and 316 removed nets against version 1.0 (1,173); frozen 7 of 7; routing check: 2 shorts (rel-1.1's two)
+     - 0 router violations; 857 new or changed and 316 removed nets against version 1.0 (1,173); frozen 7 of 7; routing check: 2 shorts (rel-1.1's two); then (2c09cd5, by hand) a check of its own found those 2, a second mend run with their 2 kept nets free cleared them (40 minutes), the next check found none; on that database frozen 7 of 7, routing 5 of 5, nets_rerouted 1,175 (goals' size items passed)
      - eco_1_1.rst
    * - eco11-7
      - fresh clone of 59c409f, its flow files moved to 8115690 during version 1.0's detailed route; ``make signoff THREADS=8 SIGNOFF_JOBS=8``, paused 07:31 to 08:52 for eco11-6
-     - running when this was written: version 1.0's detailed route (26,905 violations at iteration 0, as rel-1.1) and ECO route (28 open nets, 229, 53, 0 violations, as rel-1.1) done
-     - not yet recorded
-     - not yet recorded
-     - not yet recorded
-     - not yet recorded
-     - not yet recorded
+     - version 1.0's detailed route (26,905 violations at iteration 0, as rel-1.1) and ECO route (28 open nets, 229, 53, 0 violations, as rel-1.1), then finish, views and nine sign-off checks passed (size, placement, structure, design, crossings, grid, bench, coverage, equiv); stopped at 09:18 during version 1.0's DRC to free memory for the trial, since the run could not end within the session
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
      - none
-     - not yet recorded
+     - stopped; no verdict
      - eco_1_1.rst

@@ -898,3 +898,46 @@ Next: leave the kept nets that a short names free, and check the mended
 database again in a session of its own, since the router's own count
 does not see these shorts.
 
+Run eco11-6, continued: a check of its own and a second mend run
+----------------------------------------------------------------
+
+Commit 2c09cd5 checks each mend run's database in a session of its own
+(``flow/eco_mend_check.tcl``, every net loaded as saved, with the ROUTED
+type) and, where markers are left, runs the mend again with the kept nets
+that they name left free (``MEND_FREE``), three runs at most. Its pieces
+ran by hand in the same clone with make's settings, from eco11-6's
+database, 09:17 to 10:08:
+
+::
+
+    check of 9_mend_fx:   2 markers on both grids, naming 2 kept nets (5 minutes, 28.3 GB)
+        Short, net:net9986 net:eco_36_y, (89.7610, 108.6120) - (90.2210, 108.6300) on Layer M2
+        Short, net:clknet_leaf_69_root_clk_regs net:eco_118_y, (87.5410, 109.8000) - (88.2800, 109.8180) on Layer M2
+    mend run 2 (9_mend_fx2): 115810 kept nets FIXED, 2 left free; the same 2 markers;
+        step 1 (mode 3), 9 violations; step 2 (mode 0), 0 violations;
+        115810 fixed nets ROUTED again with the wiring they had (40 minutes, 40.4 GB)
+    check of 9_mend_fx2:  0 markers on both grids
+
+The check found sign-off's two shorts and nothing else. Against version
+1.0 the second run's database has 859 new or changed nets (eco11-6's 857,
+the clock leaf net and ``net9986``) and 316 removed ones. The revision's
+checks on it, without the finish stage (``signoff run
+signoff/arabis_rng_1_1.toml -D stage=9_mend_fx2 --only
+frozen,goals,routing -j 8 --out build/signoff/fx2``), 10:09 to 10:26:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 294 s
+    PASS  routing      5 of 5 items passed, 954 s
+    ERROR goals        4 of 7 items passed, 0 s
+            (cells_added, cells_removed, cells_resized, nets_rerouted passed;
+             the bench and die figures come from checks that were left out)
+    figures (report.json): nets_rerouted = 1175, wire_length_um = 5.0763e+05
+
+``nets_rerouted`` is 1,175 against the target of 1,200, and the goals row
+of signoff/pending no longer fails, so the pending list is empty again.
+Not run on this database: the finish stage, the GDS and with it ``drc``
+and ``lvs``, timing, the other sign-off checks and the own checks. The
+make recipe of 2c09cd5 (the mend, then check and mend again in a loop)
+has not run as a whole; its three commands ran one by one as above.
+

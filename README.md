@@ -35,7 +35,7 @@ passed, setup +30.7 ps in `func` at SS, hold +6.21 ps, 499,138 um of wire
 (runs/eco_1_1.rst). **Revision 1.1 is not signed off**. Its last sign-off
 run, eco11-4 (commit 57046cb), found no routing, DRC or LVS fault and
 passed every check but `goals`: the change rerouted 1,664 nets against the
-revision's target of 1,200 (signoff/pending). The ECO route that holds
+revision's target of 1,200. The ECO route that holds
 every kept wire (the held route) left 205 corner spacings and two shorts
 in rel-1.1, because its scratch session's checker does not see them
 against the held wiring; a new mend stage lets the ECO database's own
@@ -50,9 +50,15 @@ repaired rel-1.1's 207 violations in seven router steps with all 115,812
 kept nets unchanged, so the mended database reroutes 1,173 nets, and the
 revision's frozen check passed on it; but its routing check found
 rel-1.1's two shorts again, new nets' vias on two kept nets' wires, which
-the router did not report against fixed wires (runs/eco_1_1.rst). No
-whole sign-off run and no `make signoff` from a clean checkout has yet
-built the revision with that stage, so revision 1.1 stays not signed off.
+the router did not report against fixed wires. Commit 2c09cd5 checks each
+mend run in a session of its own and runs the mend again with the kept
+nets that a marker names left free: by hand on that database, the check
+found the two shorts, a second run cleared them, and the revision's
+frozen and routing checks then passed with 1,175 nets rerouted against
+1,200 (runs/eco_1_1.rst, run eco11-6). The pending list is empty. No
+finish stage, GDS, DRC, LVS or whole sign-off run has judged that
+database, and no `make signoff` from a clean checkout has built the
+revision with the mend, so revision 1.1 stays not signed off.
 
 ### Version 1.0
 
@@ -120,7 +126,7 @@ from version 1.0's, the version 1.0 figure is in the table above.
 | Equivalence, ECO netlist against the patched RTL synthesized again | proved | 6 of 6 items | same | met |
 | Equivalence with the patched RTL (`rtl` check) | proved | 7 of 7 items | same | met |
 | Frozen layout against version 1.0 | ports, pins, pin order, outline, placement and clock tree kept | 7 of 7 items; the 316 removed dead cells listed, no cell moved | same | met |
-| Size of the change | at most 560 added, 330 removed, 40 resized cells and 1,200 nets rerouted | 487 added, 316 removed, 0 resized, 0 moved, 1,664 nets rerouted (1,124 of them the patch's own new, removed and re-pinned nets) | same | missed on nets rerouted (signoff/pending) |
+| Size of the change | at most 560 added, 330 removed, 40 resized cells and 1,200 nets rerouted | 487 added, 316 removed, 0 resized, 0 moved, 1,664 nets rerouted (1,124 of them the patch's own new, removed and re-pinned nets); with the mend of 2c09cd5, 1,175 nets rerouted and the size items of `goals` passed | same; the 1,175 from eco11-6's second mend run (2c09cd5, by hand, frozen, goals and routing checks only) | missed in eco11-4; met in eco11-6's partial check |
 | Setup, every clock, SS, TT and FF | 0 ps | met in `func` and `shift` (+30.7 ps in `func` at SS) | same | met |
 | Hold, SS, TT and FF | 0 ps | met in `func` and `shift` (worst +8.05 ps) | same | met |
 | Slew and capacitance | Liberty limits | no pin over | same | met |
@@ -284,7 +290,10 @@ Known limits of the revision:
   database, and in eco11-6 it held all 115,812 of them (60 minutes,
   40.5 GB at eight threads), but then two of rel-1.1's shorts, where a new
   net's via lands on a kept net's wire, stayed, and the router did not
-  report them against the fixed wires. The held wiring drops the clock nets' nondefault spacing, so the router keeps
+  report them against the fixed wires. Since 2c09cd5 a check in a session
+  of its own finds such shorts and the mend runs again with the kept nets
+  that they name left free (a second run cleared both, with two more nets
+  rerouted). That loop has run only piece by piece, by hand. The held wiring drops the clock nets' nondefault spacing, so the router keeps
   only the default spacing to them. A scratch DEF cropped to the cells near
   the open nets (`HELD_ROUTE_REACH`) was read back but has not routed a
   revision, so the flow keeps every cell.
@@ -337,8 +346,9 @@ Open: revision 1.1's sign-off. Its last whole sign-off run (eco11-4)
 failed `goals` with 1,664 nets rerouted against 1,200. The mend stage of
 8115690 holds the kept nets, and its database in run eco11-6 rerouted
 1,173 nets and passed the frozen check, but left two shorts (routing
-check); only those checks have judged it, so the revision is not signed
-off. With rel-1.1's stale rows gone (ccdc1a5),
+check). With the check and second run of 2c09cd5 the database rerouted
+1,175 nets and passed the frozen and routing checks; nothing else has
+judged it, so the revision is not signed off. With rel-1.1's stale rows gone (ccdc1a5),
 `--only routing,drc,lvs,frozen,goals` on eco11-4's database passed
 routing, drc, lvs and frozen and failed goals (runs/eco_1_1.rst).
 A `make signoff` from a clean checkout that builds version 1.0 and the
@@ -347,7 +357,8 @@ part passed whole and the revision's held route needed a fourth run by
 hand, and in eco11-4 and eco11-6 the mend stage ran by hand. Run eco11-7,
 a `make signoff` in a fresh clone of 59c409f whose flow files moved to
 8115690 during version 1.0's detailed route, was paused for eco11-6 and
-was still running when this was written. Version 1.0 has nothing open that the sign-off command or the own
+then stopped during version 1.0's sign-off run, since it could not end
+within the session; no verdict came from it. Version 1.0 has nothing open that the sign-off command or the own
 checks judge. The known limits above stay as they are written.
 
 Earlier runs: trial-11 (commits 7dbe255, 426fffe and 3a16062) was the first
