@@ -128,6 +128,9 @@ $(B)/9_eco.odb: $(B)/stamps/eco
 	done
 	@test -s $@
 
+# The finished netlist is written beside the database
+$(B)/10_final.v: $(B)/10_final.odb
+
 $(B)/stamps/final: $(B)/9_eco.odb flow/finish.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(B)/10_final.odb: $(B)/stamps/final
@@ -185,4 +188,3 @@ $(B)/views/%.done: $(B)/stamps/views_%
 	VIEW=$* VIEW_STAGE=$(VIEW_STAGE) openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl 2>&1 | tee $(B)/logs/views_$*.log
 	@touch $@
 include mk/handoff.mk
-include mk/revision_1_1.mk

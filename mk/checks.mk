@@ -54,21 +54,11 @@ ci:
 	bash scripts/ci.sh
 
 # The whole sign-off run on a clean build
-# Version 1.0 and then revision 1.1, its ECO on the version 1.0 database.
-# The revision's stages build while version 1.0 is signed off (the held
-# route takes about 10 GB beside the sign-off run's 13), and its own sign-off
-# follows. Each configuration's verdict and the project's own checks on each
-# database are reported, and the target fails when any fails.
+# The views, the sign-off command and the project's own checks, each run
+# even when an earlier one fails, and the target fails when any fails.
 signoff: $(B)/10_final.odb
 	status=0; \
-	$(MAKE) revision-1-1 > $(B)/logs/revision_1_1_build.log 2>&1 & revision=$$!; \
 	$(MAKE) views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/arabis_rng || status=1; \
 	$(MAKE) -k own-checks || status=1; \
-	if ! wait $$revision; then \
-	  echo "signoff: revision 1.1 did not build (tail of $(B)/logs/revision_1_1_build.log):"; \
-	  tail -n 20 $(B)/logs/revision_1_1_build.log; \
-	  exit 1; \
-	fi; \
-	$(MAKE) signoff-1-1 || status=1; \
 	exit $$status

@@ -1,4 +1,7 @@
 # Revision 1.1: counter clear, a functional ECO on the version 1.0 database
+# The Makefile no longer includes this file, since revision 1.2 lays out the
+# sources with the counter clear in them. It runs at commit ea2b5eb, where
+# rtl/ is still version 1.0's and eco/1_1 applies to it.
 # The patch in eco/1_1 is applied to a copy of the frozen sources in the
 # revision's build folder, which is synthesized and patched into version
 # 1.0's finished database. Nothing here writes into $(B).

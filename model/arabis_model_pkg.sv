@@ -15,7 +15,7 @@ package arabis_model_pkg;
   localparam logic [11:0] ADDRESS_NEXT_TABLE    = 12'h100;
   localparam logic [11:0] ADDRESS_CURRENT_TABLE = 12'h200;
   localparam logic [11:0] ADDRESS_RESULT        = 12'h800;
-  localparam logic [31:0] ID_VALUE              = 32'h41524E01;
+  localparam logic [31:0] ID_VALUE              = 32'h41524E02;
 
   localparam int STORE_IDLE      = 0;
   localparam int STORE_AVERAGING = 1;
@@ -356,6 +356,18 @@ package arabis_model_pkg;
       end
       if (word_address == ADDRESS_THRESHOLD) begin
         threshold = signed16(data[15:0]);
+        return 0;
+      end
+      if (word_address == ADDRESS_BUSY_COUNT) begin
+        busy_count = 0;
+        return 0;
+      end
+      if (word_address == ADDRESS_FULL_COUNT) begin
+        full_count = 0;
+        return 0;
+      end
+      if (word_address == ADDRESS_ABORT_COUNT) begin
+        abort_count = 0;
         return 0;
       end
       if (word_address >= ADDRESS_NEXT_TABLE && word_address < ADDRESS_CURRENT_TABLE) begin

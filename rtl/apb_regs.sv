@@ -48,6 +48,9 @@ module apb_regs (
   input  logic [15:0] full_count,
   input  logic [15:0] abort_count,
   output logic [15:0] threshold,
+  output logic        busy_clear,
+  output logic        full_clear,
+  output logic        abort_clear,
 
   // result tables
   output logic        result_request,
@@ -58,7 +61,7 @@ module apb_regs (
   input  logic [31:0] result_rdata
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h41524E01;
+  localparam logic [31:0] BLOCK_ID = 32'h41524E02;
 
   // Word addresses (byte address >> 2)
   localparam logic [9:0] WORD_ID          = 10'h000;
@@ -267,12 +270,15 @@ module apb_regs (
         register_rdata = {23'd0, probe_count, store_state, commit_pending, table_valid};
       end
       WORD_BUSY_COUNT: begin
+        register_error = 1'b0;
         register_rdata = {16'd0, busy_count};
       end
       WORD_FULL_COUNT: begin
+        register_error = 1'b0;
         register_rdata = {16'd0, full_count};
       end
       WORD_ABORT_COUNT: begin
+        register_error = 1'b0;
         register_rdata = {16'd0, abort_count};
       end
       default: begin
@@ -280,6 +286,15 @@ module apb_regs (
       end
     endcase
   end
+
+  // Counter clears
+  // A write to a counter clears it in the decode cycle, whatever the data.
+  logic clear_cycle;
+
+  assign clear_cycle = quarter_state == QUARTER_DECODE && access_write;
+  assign busy_clear  = clear_cycle && access_word == WORD_BUSY_COUNT;
+  assign full_clear  = clear_cycle && access_word == WORD_FULL_COUNT;
+  assign abort_clear = clear_cycle && access_word == WORD_ABORT_COUNT;
 
   // Access sequence
   // An access whose request was withdrawn by presetn finishes without an

@@ -98,6 +98,9 @@ module arabis_rng (
   logic        table_valid;
   logic [1:0]  store_state;
   logic [4:0]  probe_count;
+  logic        busy_clear;
+  logic        full_clear;
+  logic        abort_clear;
   logic [15:0] busy_count;
   logic [15:0] full_count;
   logic [15:0] abort_count;
@@ -139,6 +142,9 @@ module arabis_rng (
     .full_count     (full_count),
     .abort_count    (abort_count),
     .threshold      (threshold),
+    .busy_clear     (busy_clear),
+    .full_clear     (full_clear),
+    .abort_clear    (abort_clear),
     .result_request (result_request),
     .result_write   (result_write),
     .result_modem   (result_modem),
@@ -195,6 +201,9 @@ module arabis_rng (
     .table_valid     (table_valid),
     .store_state     (store_state),
     .probe_count     (probe_count),
+    .busy_clear      (busy_clear),
+    .full_clear      (full_clear),
+    .abort_clear     (abort_clear),
     .busy_count      (busy_count),
     .full_count      (full_count),
     .abort_count     (abort_count),

@@ -37,6 +37,9 @@ module probe_list (
   output logic [15:0]      discarded,
 
   // counters
+  input  logic             busy_clear,
+  input  logic             full_clear,
+  input  logic             abort_clear,
   output logic [15:0]      busy_count,
   output logic [15:0]      full_count,
   output logic [15:0]      abort_count
@@ -171,6 +174,7 @@ module probe_list (
       end
 
   // saturating counters
+  // A clear keeps the events of its own cycle, so none is lost.
   always_comb begin
     discard_total = '0;
     for (int e = 0; e < ENTRIES; e++)
@@ -185,11 +189,20 @@ module probe_list (
       full_count <= '0;
       abort_count <= '0;
     end else begin
-      if (busy_event && busy_count != 16'hFFFF)
+      if (busy_clear)
+        busy_count <= {15'd0, busy_event};
+      else if (busy_event && busy_count != 16'hFFFF)
         busy_count <= busy_count + 16'd1;
-      if (full_event && full_count != 16'hFFFF)
+
+      if (full_clear)
+        full_count <= {15'd0, full_event};
+      else if (full_event && full_count != 16'hFFFF)
         full_count <= full_count + 16'd1;
-      abort_count <= abort_sum[16] ? 16'hFFFF : abort_sum[15:0];
+
+      if (abort_clear)
+        abort_count <= {11'd0, discard_total};
+      else
+        abort_count <= abort_sum[16] ? 16'hFFFF : abort_sum[15:0];
     end
 
 endmodule

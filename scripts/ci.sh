@@ -50,7 +50,6 @@ flow_lane() {
 jobs=${SIGNOFF_JOBS:-8}
 function_lane() {
   step function make mutants SIGNOFF_JOBS=$((jobs > 1 ? jobs - 1 : 1))
-  step function_1_1 make bench-1-1 SIGNOFF_JOBS=$((jobs > 1 ? jobs - 1 : 1))
 }
 
 # Simulation lane, RTL and kit cell models only
@@ -68,7 +67,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in function function_1_1 place early floorplan divider_edges reset_xcheck; do
+for name in function place early floorplan divider_edges reset_xcheck; do
   read -r status seconds < "$logs/$name.status" 2>/dev/null || { status=1; seconds=0; }
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))

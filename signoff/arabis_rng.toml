@@ -20,6 +20,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Runs beyond the twelve that the bench of design.json may hold. They count
+# for coverage and mutants, and run on the RTL.
+[[extra_bench]]
+top = "arabis_rng_tb"
+files = ["model/arabis_model_pkg.sv", "tb/arabis_traffic_pkg.sv", "tb/arabis_rng_tb.sv"]
+plusargs = ["+test=counter_clear", "+test=clear_race", "+test=clear_saturated", "+test=clear_saturated_list",
+            "+test=clear_reset"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
