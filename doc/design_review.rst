@@ -151,8 +151,9 @@ named by their ``+test=`` argument.
        was still averaging into them.
      - high
      - The search starts only when every stored probe is complete or
-       discarded. Overlapping windows are averaged together and searched
-       together, and a window that opens during a search is not stored.
+       discarded. Probes stored while another stored probe is still open
+       are searched together with it, and a probe slot that starts during
+       a search is recorded but not stored.
      - ``overlap``
    * - R17
      - The plan did not say which repeat's coarse timing centres the search.

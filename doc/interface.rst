@@ -299,19 +299,19 @@ Registers
        (0 idle, 1 averaging, 2 searching), bits 8:4 probes in the list
    * - ``0x01C``
      - ``BUSY_COUNT``
-     - RC
+     - RO, write clears
      - 0
      - probe slots not stored because the store was searching, bits 15:0,
        saturating at ``0xFFFF``
    * - ``0x020``
      - ``FULL_COUNT``
-     - RC
+     - RO, write clears
      - 0
      - probe slots not stored because the list or the space was full, bits
        15:0, saturating
    * - ``0x024``
      - ``ABORT_COUNT``
-     - RC
+     - RO, write clears
      - 0
      - stored probes discarded at ``in_map_start``, bits 15:0, saturating
    * - ``0x100`` to ``0x1FC``
@@ -330,8 +330,8 @@ Registers
      - not reset
      - latest result of modem ``m`` at ``0x800 + 4m``
 
-RC registers are read and cleared. A write to one clears it, whatever the
-data, and ends without ``apb_pslverr``. The clear takes effect on the DSP
+A read leaves a counter unchanged. A write clears it, whatever the data,
+and ends without ``apb_pslverr``. The clear takes effect on the DSP
 side before the access ends, so a read that follows returns only the events
 counted after the clear. Bits 31:16 of a counter read 0. Up to version 1.0
 the three counters were read-only, a write to them ended with

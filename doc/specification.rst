@@ -235,7 +235,10 @@ A group matches descriptor ``i`` when all of these hold:
 The window end ``first_symbol(h) + R(h)`` is also computed in 9 bits, so a
 window never wraps past symbol 255.
 
-When several descriptors match, the lowest index wins. The repeat number of a
+When several descriptors match, the lowest index wins. A slot that loses
+groups this way still gets a detection result in each repeat in which its
+last group arrives, but that result, and a stored probe's estimates of the
+lost groups, are not defined. The repeat number of a
 matched group is ``r = in_symbol - first_symbol(h)``. The group is the first
 of its slot when ``in_index == 16*first(i)``, and the last when
 ``in_index + 4 == 16*(first(i) + length(i))``. A descriptor of length 0
@@ -287,7 +290,7 @@ in ``BUSY_COUNT`` when the store was searching and in ``FULL_COUNT`` when the
 list or the space was full. Ranging slots are never stored.
 
 A stored probe is complete when the last group of its repeat ``R - 1`` has
-passed ingress. At every ``in_map_start`` each stored probe that is not
+passed ingress. The next group's store decision already sees it complete. At every ``in_map_start`` each stored probe that is not
 complete is discarded and counted in ``ABORT_COUNT``. This covers a window cut
 off by the end of the MAP or by a table swap. Discarded probes keep their
 space until the store is idle again and are not searched.
@@ -306,9 +309,11 @@ with ``in_map_start`` the discards come first, then this test, and then the
 group's own store decision, so a probe slot that starts in a group that
 starts a search is counted in ``BUSY_COUNT``. The rotator
 bank reports the end of the search, and the store returns to idle with an
-empty list and all space free. Windows that overlap in time are therefore
-averaged together and searched together, and a window that opens during a
-search is recorded but not stored. The banks never see a search read and an
+empty list and all space free. Probes stored while another stored probe is
+still open are therefore searched together with it, and a probe slot that
+starts during a search is recorded but not stored. With R = 1 a probe
+completes within its own run, so of several probe slots of one R = 1 window
+in a symbol only the first is stored. The banks never see a search read and an
 averaging write in the same period.
 
 Gearbox
@@ -513,8 +518,10 @@ For each de-rotated estimate ``(I, Q)``::
     tap_q = (-Q * r) >>> 19                   13-bit signed
     tap   = {tap_i, tap_q, n[5:0]}            32 bits
 
-The tap stands for ``(tap_i + j*tap_q) * 2^(3 - n)``, which is
-``conj(e)/|e|^2`` within the table's precision. A zero estimate gives a zero
+The tap stands for ``(tap_i + j*tap_q) * 2^(3 - n)``, which approximates
+``conj(e)/|e|^2``. ``tap_i`` and ``tap_q`` have a magnitude between
+``|e|/16`` and ``|e|/8`` and are rounded towards minus infinity, so their
+error is up to about ``16/|e|`` of the tap. A zero estimate gives a zero
 tap word. The tap unit takes one estimate per root cycle with a fixed latency
 and has no stall of its own.
 
@@ -765,7 +772,9 @@ synchronous reset, so that every one of them can be a scan flop.
 4. The root domain leaves reset 12 root cycles after the dividers start. The
    half and quarter domains leave reset after three of their own rising edges.
 
-From the rising edge of ``rst_n`` the block is ready within 32 root cycles.
+A low pulse of ``rst_n`` of one ``clk_root`` cycle or longer is a full reset
+of the DSP domains. From the rising edge of ``rst_n`` the block is ready
+within 32 root cycles.
 Every divided rising edge falls on a root edge, and a reset of Arabis-RNG
 alone never moves its phase against the FFT, whatever the phase at which
 ``rst_n`` is released.
@@ -787,7 +796,8 @@ What each reset clears
      - table valid bits, commit bit, ``THRESHOLD`` (to -256), counters, probe
        list and store state, all pipelines, egress FIFO and record registers,
        the quarter side of the APB crossing
-     - SRAM contents (slot tables, estimates, result tables)
+     - SRAM contents (slot tables, estimates, result tables); which of the
+       two slot-table macros is current afterwards is not defined
    * - ``presetn``
      - APB slave state and the ``pclk`` side of the crossing
      - everything in the DSP domains, including registers

@@ -98,7 +98,7 @@ to_ns = "traffic_end_ns"
 [[allow]]
 what = "constant_output"
 names = ["tap_data[5]", "tap_data[37]", "tap_data[69]", "tap_data[101]"]
-reason = "Bit 1 of each 32-bit tap word is reserved and sent as 0 (specification, tap word format)."
+reason = "These are n[5] of each 32-bit tap word {tap_i, tap_q, n[5:0]}. The power p is below 2^32, so its leading-one position n is at most 31 and n[5] is always 0 (specification, Tap unit)."
 
 [[allow]]
 what = "unread_input"
