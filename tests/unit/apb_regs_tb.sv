@@ -1,4 +1,5 @@
 // Unit testbench for apb_regs, with clock_reset and stub ingress and egress
+`timescale 1ps/1ps
 module apb_regs_tb;
 
   localparam int ROOT_HALF_PERIOD = 444;
@@ -76,6 +77,9 @@ module apb_regs_tb;
   logic [15:0] full_count = '0;
   logic [15:0] abort_count = '0;
   logic [15:0] threshold;
+  logic        busy_clear;
+  logic        full_clear;
+  logic        abort_clear;
   logic        result_request;
   logic        result_write;
   logic [8:0]  result_modem;
@@ -105,6 +109,7 @@ module apb_regs_tb;
   int          table_wait = 0;
   int          table_delay_limit = 3;
   int          commit_pulses = 0;
+  int          clear_pulses [3] = '{0, 0, 0};
   int          current_writes_seen = 0;
   bit          swap_now = 1'b0;
 
@@ -121,6 +126,9 @@ module apb_regs_tb;
         commit_pulses++;
         commit_pending <= 1'b1;
       end
+      clear_pulses[0] += busy_clear;
+      clear_pulses[1] += full_clear;
+      clear_pulses[2] += abort_clear;
       if (swap_now && commit_pending) begin
         for (int i = 0; i < 64; i++) begin
           current_table[i] = next_table[i];
@@ -277,7 +285,7 @@ module apb_regs_tb;
     repeat (4) @(posedge pclk);
 
     // pclk registers while the DSP is in reset
-    expect_read(12'h000, 32'h41524E01);
+    expect_read(12'h000, 32'h41524E02);
     check(access_cycles == 2, $sformatf("ID read took %0d cycles", access_cycles));
     expect_read(12'h004, 32'd1);
     expect_error(1'b1, 12'h000);
@@ -343,9 +351,14 @@ module apb_regs_tb;
     expect_read(12'h020, 32'h00000123);
     expect_read(12'h024, 32'h0000FFFF);
     expect_error(1'b1, 12'h018);
-    expect_error(1'b1, 12'h01C);
-    expect_error(1'b1, 12'h020);
-    expect_error(1'b1, 12'h024);
+    for (int i = 0; i < 3; i++) begin
+      expect_write(12'h01C + 12'(4 * i), 32'd0);
+      check(clear_pulses[i] == 1 && clear_pulses[0] + clear_pulses[1] + clear_pulses[2] == 1,
+            $sformatf("counter write %0d gave clear pulses %0d %0d %0d", i, clear_pulses[0], clear_pulses[1], clear_pulses[2]));
+      clear_pulses[0] = 0;
+      clear_pulses[1] = 0;
+      clear_pulses[2] = 0;
+    end
 
     // Unmapped addresses
     expect_error(1'b0, 12'h008);
@@ -428,7 +441,7 @@ module apb_regs_tb;
           expect_write(12'h800 + 12'(4 * modem), value);
           expect_read(12'h800 + 12'(4 * modem), value);
         end
-        4: expect_read(12'h000, 32'h41524E01);
+        4: expect_read(12'h000, 32'h41524E02);
         default: begin
           index = $urandom_range(63);
           value = $urandom;
