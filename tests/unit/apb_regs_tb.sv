@@ -270,6 +270,54 @@ module apb_regs_tb;
     join
   endtask
 
+  // Write whose setup phase starts at t = 0, with rst_n low from t = start
+  // for width ps. Commits and clears are counted afresh from the rise of rst_n.
+  task automatic write_with_short_reset(input logic [11:0] address, input logic [31:0] wdata,
+                                        input int start, input int width);
+    fork
+      apb_access(1'b1, address, wdata);
+      begin
+        @(posedge pclk);
+        #(1 + start);
+        rst_n = 1'b0;
+        #(width);
+        rst_n = 1'b1;
+        commit_pulses   = 0;
+        clear_pulses[0] = 0;
+        clear_pulses[1] = 0;
+        clear_pulses[2] = 0;
+      end
+    join
+  endtask
+
+  // Sweeps a short rst_n over the start of writes to THRESHOLD, CONTROL and
+  // BUSY_COUNT. None may act after the reset, and one that the reset met
+  // before its answer could come back must end with pslverr.
+  task automatic short_reset_sweep(input int start_limit, input int start_step,
+                                   input int width_step, input int error_limit);
+    logic [11:0] addresses [3] = '{12'h014, 12'h010, 12'h01C};
+    logic [11:0] address;
+    int          trial = 0;
+    for (int cycles = 1; cycles <= 16; cycles += width_step) begin
+      for (int start = 0; start < start_limit; start += start_step) begin
+        address = addresses[trial % 3];
+        trial++;
+        write_with_short_reset(address, 32'h00002223, start, cycles * 2 * ROOT_HALF_PERIOD);
+        check(error || start >= error_limit,
+              $sformatf("write 0x%03h with rst_n at %0d ps for %0d root cycles ended without pslverr",
+                        address, start, cycles));
+        wait_dsp_ready();
+        apb_access(1'b0, 12'h014, 32'd0);
+        check(!error && read_data == 32'h0000FF00 && commit_pulses == 0 &&
+              clear_pulses[0] + clear_pulses[1] + clear_pulses[2] == 0,
+              $sformatf("write 0x%03h with rst_n at %0d ps for %0d root cycles acted after the reset: THRESHOLD 0x%08h, %0d commits, %0d clears",
+                        address, start, cycles, read_data, commit_pulses,
+                        clear_pulses[0] + clear_pulses[1] + clear_pulses[2]));
+        expect_read(12'h010, 32'd0);
+      end
+    end
+  endtask
+
   logic [31:0] expected_threshold = 32'h0000FF00;
   logic [31:0] value;
   int          pulses_before;
@@ -411,6 +459,31 @@ module apb_regs_tb;
     wait_dsp_ready();
     expect_read(12'h800 + 12'(4 * 33), results[33]);
     apb_half_period = 5000;
+
+    // Short rst_n met by a write, at 100 MHz and at 25 MHz
+    short_reset_sweep(60000, 1300, 1, 30000);
+    apb_half_period = 20000;
+    short_reset_sweep(160000, 7000, 3, 120000);
+    apb_half_period = 5000;
+
+    // presetn held past a short rst_n, and a long rst_n, each followed by an
+    // access at once
+    presetn = 1'b0;
+    #3000;
+    rst_n = 1'b0;
+    #4000;
+    rst_n = 1'b1;
+    #1000000;
+    presetn = 1'b1;
+    wait (!apb_reset);
+    wait_dsp_ready();
+    expect_read(12'h014, 32'h0000FF00);
+    expect_write(12'h014, 32'h00000077);
+    rst_n = 1'b0;
+    #2000000;
+    rst_n = 1'b1;
+    wait_dsp_ready();
+    expect_read(12'h014, 32'h0000FF00);
 
     // presetn during an access, then a new access at once
     result_delay_limit = 30;
