@@ -4,7 +4,8 @@
 // through two-flop synchronizers, with address, data and answer waiting in
 // registers until the synchronized handshake says they are stable. The
 // quarter side decodes the control registers and passes table and result
-// accesses on to ingress and egress.
+// accesses on to ingress and egress. After each DSP reset it takes no request
+// until the pclk side has seen that reset and dropped its request.
 module apb_regs (
   input  logic        apb_clk,
   input  logic        apb_reset,
@@ -167,6 +168,16 @@ module apb_regs (
     end
   end
 
+  // Reset seen, with no request up
+  // This flag rises at least one pclk cycle after the request falls, so the
+  // quarter side sees the request low before it sees the flag. presetn does
+  // not clear it, so the DSP side can restart while the APB side is in reset.
+  logic dsp_reset_seen;
+
+  always_ff @(posedge apb_clk) begin
+    dsp_reset_seen <= dsp_in_reset && !request;
+  end
+
   // Held request, taken by the quarter side after its synchronizer
   // We load it together with the request, at least three pclk cycles after
   // any request that presetn withdrew, so a late capture of that request on
@@ -208,6 +219,9 @@ module apb_regs (
 
   quarter_state_t quarter_state;
   logic           request_synced;
+  logic           request_taken;
+  logic           dsp_reset_seen_synced;
+  logic           restart_pending;
   logic           withdrawn;
   logic [9:0]     access_word;
   logic           access_write;
@@ -220,9 +234,30 @@ module apb_regs (
     .synced (request_synced)
   );
 
+  sync_2ff u_reset_seen_sync (
+    .clock  (quarter_clk),
+    .reset  (quarter_reset),
+    .data   (dsp_reset_seen),
+    .synced (dsp_reset_seen_synced)
+  );
+
+  // Restart after a DSP reset
+  // The pclk side sees our reset two pclk edges late and then fails every
+  // access in flight, including one that it started after our reset had
+  // ended. We therefore take no request until it has seen the reset.
+  always_ff @(posedge quarter_clk) begin
+    if (quarter_reset) begin
+      restart_pending <= 1'b1;
+    end else if (dsp_reset_seen_synced) begin
+      restart_pending <= 1'b0;
+    end
+  end
+
+  assign request_taken = quarter_state == QUARTER_IDLE && request_synced && !restart_pending;
+
   // Taken request
   always_ff @(posedge quarter_clk) begin
-    if (quarter_state == QUARTER_IDLE && request_synced) begin
+    if (request_taken) begin
       access_word  <= request_address;
       access_write <= request_write;
       access_wdata <= request_wdata;
@@ -326,7 +361,7 @@ module apb_regs (
       case (quarter_state)
         QUARTER_IDLE: begin
           withdrawn <= 1'b0;
-          if (request_synced) begin
+          if (request_taken) begin
             quarter_state <= QUARTER_DECODE;
           end
         end

@@ -112,6 +112,11 @@ from = ["u_apb.request_reg", "u_apb.acknowledge_reg"]
 reason = "APB request and acknowledge of the four-phase handshake between pclk and clk_quarter, each through two flops."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.dsp_reset_seen_reg"]
+reason = "The pclk side's flag that it has seen the DSP reset with no request up, through two clk_quarter flops; the quarter side takes no request after its reset until the flag arrives."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "quarter_reset_reg"]
 reason = "rst_n asserts at once and releases through the reset synchronizers of each domain; the clk_quarter reset reaches the APB side only through its own catch synchronizer."
