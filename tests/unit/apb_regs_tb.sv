@@ -1,4 +1,5 @@
 // Unit testbench for apb_regs, with clock_reset and stub ingress and egress
+`timescale 1ps/1ps
 module apb_regs_tb;
 
   localparam int ROOT_HALF_PERIOD = 444;
@@ -76,6 +77,9 @@ module apb_regs_tb;
   logic [15:0] full_count = '0;
   logic [15:0] abort_count = '0;
   logic [15:0] threshold;
+  logic        busy_clear;
+  logic        full_clear;
+  logic        abort_clear;
   logic        result_request;
   logic        result_write;
   logic [8:0]  result_modem;
@@ -105,6 +109,7 @@ module apb_regs_tb;
   int          table_wait = 0;
   int          table_delay_limit = 3;
   int          commit_pulses = 0;
+  int          clear_pulses [3] = '{0, 0, 0};
   int          current_writes_seen = 0;
   bit          swap_now = 1'b0;
 
@@ -121,6 +126,9 @@ module apb_regs_tb;
         commit_pulses++;
         commit_pending <= 1'b1;
       end
+      clear_pulses[0] += busy_clear;
+      clear_pulses[1] += full_clear;
+      clear_pulses[2] += abort_clear;
       if (swap_now && commit_pending) begin
         for (int i = 0; i < 64; i++) begin
           current_table[i] = next_table[i];
@@ -262,6 +270,54 @@ module apb_regs_tb;
     join
   endtask
 
+  // Write whose setup phase starts at t = 0, with rst_n low from t = start
+  // for width ps. Commits and clears are counted afresh from the rise of rst_n.
+  task automatic write_with_short_reset(input logic [11:0] address, input logic [31:0] wdata,
+                                        input int start, input int width);
+    fork
+      apb_access(1'b1, address, wdata);
+      begin
+        @(posedge pclk);
+        #(1 + start);
+        rst_n = 1'b0;
+        #(width);
+        rst_n = 1'b1;
+        commit_pulses   = 0;
+        clear_pulses[0] = 0;
+        clear_pulses[1] = 0;
+        clear_pulses[2] = 0;
+      end
+    join
+  endtask
+
+  // Sweeps a short rst_n over the start of writes to THRESHOLD, CONTROL and
+  // BUSY_COUNT. None may act after the reset, and one that the reset met
+  // before its answer could come back must end with pslverr.
+  task automatic short_reset_sweep(input int start_limit, input int start_step,
+                                   input int width_step, input int error_limit);
+    logic [11:0] addresses [3] = '{12'h014, 12'h010, 12'h01C};
+    logic [11:0] address;
+    int          trial = 0;
+    for (int cycles = 1; cycles <= 16; cycles += width_step) begin
+      for (int start = 0; start < start_limit; start += start_step) begin
+        address = addresses[trial % 3];
+        trial++;
+        write_with_short_reset(address, 32'h00002223, start, cycles * 2 * ROOT_HALF_PERIOD);
+        check(error || start >= error_limit,
+              $sformatf("write 0x%03h with rst_n at %0d ps for %0d root cycles ended without pslverr",
+                        address, start, cycles));
+        wait_dsp_ready();
+        apb_access(1'b0, 12'h014, 32'd0);
+        check(!error && read_data == 32'h0000FF00 && commit_pulses == 0 &&
+              clear_pulses[0] + clear_pulses[1] + clear_pulses[2] == 0,
+              $sformatf("write 0x%03h with rst_n at %0d ps for %0d root cycles acted after the reset: THRESHOLD 0x%08h, %0d commits, %0d clears",
+                        address, start, cycles, read_data, commit_pulses,
+                        clear_pulses[0] + clear_pulses[1] + clear_pulses[2]));
+        expect_read(12'h010, 32'd0);
+      end
+    end
+  endtask
+
   logic [31:0] expected_threshold = 32'h0000FF00;
   logic [31:0] value;
   int          pulses_before;
@@ -277,7 +333,7 @@ module apb_regs_tb;
     repeat (4) @(posedge pclk);
 
     // pclk registers while the DSP is in reset
-    expect_read(12'h000, 32'h41524E01);
+    expect_read(12'h000, 32'h41524E02);
     check(access_cycles == 2, $sformatf("ID read took %0d cycles", access_cycles));
     expect_read(12'h004, 32'd1);
     expect_error(1'b1, 12'h000);
@@ -343,9 +399,14 @@ module apb_regs_tb;
     expect_read(12'h020, 32'h00000123);
     expect_read(12'h024, 32'h0000FFFF);
     expect_error(1'b1, 12'h018);
-    expect_error(1'b1, 12'h01C);
-    expect_error(1'b1, 12'h020);
-    expect_error(1'b1, 12'h024);
+    for (int i = 0; i < 3; i++) begin
+      expect_write(12'h01C + 12'(4 * i), 32'd0);
+      check(clear_pulses[i] == 1 && clear_pulses[0] + clear_pulses[1] + clear_pulses[2] == 1,
+            $sformatf("counter write %0d gave clear pulses %0d %0d %0d", i, clear_pulses[0], clear_pulses[1], clear_pulses[2]));
+      clear_pulses[0] = 0;
+      clear_pulses[1] = 0;
+      clear_pulses[2] = 0;
+    end
 
     // Unmapped addresses
     expect_error(1'b0, 12'h008);
@@ -399,6 +460,31 @@ module apb_regs_tb;
     expect_read(12'h800 + 12'(4 * 33), results[33]);
     apb_half_period = 5000;
 
+    // Short rst_n met by a write, at 100 MHz and at 25 MHz
+    short_reset_sweep(60000, 1300, 1, 30000);
+    apb_half_period = 20000;
+    short_reset_sweep(160000, 7000, 3, 120000);
+    apb_half_period = 5000;
+
+    // presetn held past a short rst_n, and a long rst_n, each followed by an
+    // access at once
+    presetn = 1'b0;
+    #3000;
+    rst_n = 1'b0;
+    #4000;
+    rst_n = 1'b1;
+    #1000000;
+    presetn = 1'b1;
+    wait (!apb_reset);
+    wait_dsp_ready();
+    expect_read(12'h014, 32'h0000FF00);
+    expect_write(12'h014, 32'h00000077);
+    rst_n = 1'b0;
+    #2000000;
+    rst_n = 1'b1;
+    wait_dsp_ready();
+    expect_read(12'h014, 32'h0000FF00);
+
     // presetn during an access, then a new access at once
     result_delay_limit = 30;
     access_with_reset(1'b0, 4, 3000);
@@ -428,7 +514,7 @@ module apb_regs_tb;
           expect_write(12'h800 + 12'(4 * modem), value);
           expect_read(12'h800 + 12'(4 * modem), value);
         end
-        4: expect_read(12'h000, 32'h41524E01);
+        4: expect_read(12'h000, 32'h41524E02);
         default: begin
           index = $urandom_range(63);
           value = $urandom;
