@@ -55,6 +55,7 @@ module arabis_rng (
   logic       quarter_reset;
   logic       apb_reset;
   logic [1:0] phase;
+  logic       macro_block;
 
   clock_reset u_clock_reset (
     .clk_root      (clk_root),
@@ -73,7 +74,8 @@ module arabis_rng (
     .quarter_reset (quarter_reset),
     .apb_reset     (apb_reset),
     .phase         (phase),
-    .qphase_out    (qphase_out)
+    .qphase_out    (qphase_out),
+    .macro_block   (macro_block)
   );
 
   // Chains are stitched after placement, so the scan inputs have no load here.
@@ -181,6 +183,7 @@ module arabis_rng (
     .root_clk        (root_clk),
     .root_reset      (root_reset),
     .phase           (phase),
+    .macro_block     (macro_block),
     .in_valid        (in_valid),
     .in_i            (in_i),
     .in_q            (in_q),
@@ -283,6 +286,7 @@ module arabis_rng (
     .half_clk     (half_clk),
     .half_reset   (half_reset),
     .phase        (phase),
+    .macro_block  (macro_block),
     .est_valid    (est_valid),
     .est_i        (est_i),
     .est_q        (est_q),
@@ -365,6 +369,7 @@ module arabis_rng (
     .quarter_clk         (quarter_clk),
     .quarter_reset       (quarter_reset),
     .phase               (phase),
+    .macro_block         (macro_block),
     .det_valid           (det_valid),
     .det_modem           (det_modem),
     .det_channel         (det_channel),

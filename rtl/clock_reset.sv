@@ -21,10 +21,12 @@ module clock_reset (
   output logic       quarter_reset,
   output logic       apb_reset,
   output logic [1:0] phase,
-  output logic       qphase_out
+  output logic       qphase_out,
+  output logic       macro_block
 );
 
   // Clock generator
+  logic arm_async_reset;
   logic arm_reset;
   logic running;
   logic run_next;
@@ -32,12 +34,19 @@ module clock_reset (
   logic quarter_divider;
 
   reset_sync #(
-    .STAGES (2)
+    .STAGES (1)
   ) u_arm_sync (
     .clock   (clk_root),
     .reset_n (rst_n),
-    .reset   (arm_reset)
+    .reset   (arm_async_reset)
   );
+
+  // The dividers and running see rst_n only through this plain flop, so their
+  // inputs change on root edges alone. They stop on the second root edge
+  // after rst_n falls and are armed two root edges after it rises.
+  always_ff @(posedge clk_root) begin
+    arm_reset <= arm_async_reset;
+  end
 
   assign run_next = !arm_reset && (running || qphase_in);
 
@@ -48,7 +57,9 @@ module clock_reset (
   // within its budget.
   logic started;
 
-  assign started = running && !arm_reset;
+  // The asynchronous term holds qphase_out low from the first root edge after
+  // rst_n falls, because the dividers make their last edge there.
+  assign started = running && !arm_reset && !arm_async_reset;
 
   always_ff @(posedge clk_root) begin
     if (arm_reset) begin
@@ -159,12 +170,33 @@ module clock_reset (
 
   assign root_reset = root_async_reset || root_hold;
 
+  // SRAM enable block
+  // The divided clocks restart under reset with stale requests in their
+  // registers, so every SRAM enable is held off from the stop edge until the
+  // first root edge after the start, when those registers have taken their
+  // reset. Both changes fall on root edges where neither divided clock rises.
+  always_ff @(posedge root_clk) begin
+    if (arm_reset) begin
+      macro_block <= 1'b1;
+    end else if (running && phase == 2'd0) begin
+      macro_block <= 1'b0;
+    end
+  end
+
   // Divided and APB resets
+  // The dividers can make their last edge after a short rst_n pulse has
+  // ended, which would advance these synchronizers. arm_reset sets them again
+  // and releases them while the dividers are stopped, so they count three
+  // edges from the start.
+  logic divided_reset_n;
+
+  assign divided_reset_n = rst_n && !arm_reset;
+
   reset_sync #(
     .STAGES (3)
   ) u_half_sync (
     .clock   (half_clk),
-    .reset_n (rst_n),
+    .reset_n (divided_reset_n),
     .reset   (half_reset)
   );
 
@@ -172,7 +204,7 @@ module clock_reset (
     .STAGES (3)
   ) u_quarter_sync (
     .clock   (quarter_clk),
-    .reset_n (rst_n),
+    .reset_n (divided_reset_n),
     .reset   (quarter_reset)
   );
 

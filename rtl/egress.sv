@@ -9,6 +9,7 @@ module egress (
   input  logic         quarter_clk,
   input  logic         quarter_reset,
   input  logic [1:0]   phase,
+  input  logic         macro_block,
 
   input  logic         det_valid,
   input  logic [8:0]   det_modem,
@@ -193,9 +194,10 @@ module egress (
   assign result_word = {rec_data[53], record_search, result_timing, result_score, result_low};
 
   // Result table ports
-  // Both enables are gated by the asynchronous reset because the quarter clock
-  // restarts under reset with the old record and request still in their
-  // registers, and a stale write must not reach the tables.
+  // Both enables are gated by macro_block because the quarter clock restarts
+  // under reset with the old record and request still in their registers, and
+  // a stale write must not reach the tables. quarter_reset would change the
+  // pins at the assertion of rst_n, possibly at a quarter edge.
   logic       record_write;
   logic       result_access;
   logic       result_held;
@@ -206,8 +208,8 @@ module egress (
   logic [1:0] bank_access;
   logic [31:0] bank_read_data [2];
 
-  assign record_write  = record_valid && !quarter_reset;
-  assign result_access = result_request && !result_held && !quarter_reset && !(record_write && rec_data[54] == result_modem[0]);
+  assign record_write  = record_valid && !macro_block;
+  assign result_access = result_request && !result_held && !macro_block && !(record_write && rec_data[54] == result_modem[0]);
 
   assign bank_record[0] = record_write && !rec_data[54];
   assign bank_record[1] = record_write && rec_data[54];

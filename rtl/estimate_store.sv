@@ -11,6 +11,7 @@ module estimate_store (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  phase,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        macro_block,
 
   input  logic        est_valid,
   input  logic [15:0] est_i,
@@ -247,7 +248,8 @@ module estimate_store (
   // Banks
   // The write wins the port, although a read never competes for it. Every slot
   // covers whole rows, so stored words arrive in bank order and the word read
-  // in the cycle of a write is at least three banks further on.
+  // in the cycle of a write is at least three banks further on. macro_block
+  // keeps a stale write from reaching a bank when clk_half restarts after rst_n.
   for (genvar i = 0; i < BANKS; i++) begin : gen_bank
     logic bank_write;
     logic bank_read_hit;
@@ -257,7 +259,7 @@ module estimate_store (
 
     sram_256x64 u_bank (
       .clock      (half_clk),
-      .enable     (bank_write || bank_read_hit),
+      .enable     ((bank_write || bank_read_hit) && !macro_block),
       .write      (bank_write),
       .address    (bank_write ? write_address[10:3] : bank_read_word[10:3]),
       .write_data (write_data),

@@ -9,6 +9,7 @@ module ingress (
   input  logic              root_clk,
   input  logic              root_reset,
   input  logic [1:0]        phase,
+  input  logic              macro_block,
 
   // groups from the FFT
   input  logic              in_valid,
@@ -284,7 +285,8 @@ module ingress (
 
   // slot table macros
   // Ingress has the current table's macro first. Writes go only to the next
-  // table, so they never meet an ingress read.
+  // table, so they never meet an ingress read. macro_block keeps a stale
+  // request from reaching the tables when clk_quarter restarts after rst_n.
   assign access_target = table_current ? current_select : !current_select;
   assign access_start = access_state == ACCESS_IDLE && table_request;
   assign access_refuse = table_write && (table_current || commit_pending);
@@ -298,7 +300,7 @@ module ingress (
 
   sram_64x28 u_table0 (
     .clock      (quarter_clk),
-    .enable     (table0_ingress || table0_apb),
+    .enable     ((table0_ingress || table0_apb) && !macro_block),
     .write      (table0_apb && table_write),
     .address    (table0_ingress ? slot : table_index),
     .write_data (table_wdata),
@@ -307,7 +309,7 @@ module ingress (
 
   sram_64x28 u_table1 (
     .clock      (quarter_clk),
-    .enable     (table1_ingress || table1_apb),
+    .enable     ((table1_ingress || table1_apb) && !macro_block),
     .write      (table1_apb && table_write),
     .address    (table1_ingress ? slot : table_index),
     .write_data (table_wdata),

@@ -23,6 +23,7 @@ module divider_edges_tb;
   logic       apb_reset;
   logic [1:0] phase;
   logic       qphase_out;
+  logic       macro_block;
 
   clock_reset dut (.*);
 
@@ -70,7 +71,18 @@ module divider_edges_tb;
   string origin = "power-up";
 
   // Each rising edge is checked one step later, once every update of its time
-  // step has settled.
+  // step has settled. The dividers make one last edge on the first root edge
+  // after rst_n falls, and that edge is judged like a running one.
+  int   edges_since_fall = 2;
+
+  always @(negedge rst_n) begin
+    edges_since_fall = 0;
+  end
+
+  always @(posedge clk_root) begin
+    if (edges_since_fall < 2) edges_since_fall++;
+  end
+
   time quarter_edge_time;
   time half_edge_time;
   time root_edge_time;
@@ -80,7 +92,10 @@ module divider_edges_tb;
     quarter_edge_time = $time;
     quarter_time = $time;
     #1;
-    if (!rst_n) begin
+    if (edges_since_fall == 1) begin
+      if (root_rise_time != quarter_edge_time) off_root++;
+      if (fft_quarter_time != quarter_edge_time) off_fft++;
+    end else if (!rst_n) begin
       edges_in_reset++;
     end else begin
       quarter_edges++;
@@ -95,7 +110,10 @@ module divider_edges_tb;
   always @(posedge half_clk) begin
     half_edge_time = $time;
     #1;
-    if (!rst_n) begin
+    if (edges_since_fall == 1) begin
+      if (root_rise_time != half_edge_time) off_root++;
+      if (fft_half_time != half_edge_time) off_fft++;
+    end else if (!rst_n) begin
       edges_in_reset++;
     end else begin
       half_edges++;
@@ -126,7 +144,7 @@ module divider_edges_tb;
         qphase_errors++;
       end
     end
-    if (quarter_now && rst_n) dividers_running = 1'b1;
+    if (quarter_now && rst_n && edges_since_fall != 1) dividers_running = 1'b1;
     reset_in_cycle = 1'b0;
   end
 

@@ -21,6 +21,7 @@ module clock_reset_tb;
   logic       apb_reset;
   logic [1:0] phase;
   logic       qphase_out;
+  logic       macro_block;
 
   clock_reset dut (.*);
 
@@ -87,8 +88,11 @@ module clock_reset_tb;
   end
 
   // Reference model of the start sequence
+  // The dividers make one last edge on the first root edge after rst_n falls
+  // and are stopped from the second.
   bit reset_seen = 1'b0;
   bit started = 1'b0;
+  bit stopping = 1'b0;
   int released_edges = 0;
   int since_start = 0;
   int starts = 0;
@@ -100,9 +104,13 @@ module clock_reset_tb;
 
   always @(posedge clk_root) begin
     if (!scan_mode) begin
+      stopping = reset_seen && started;
       if (reset_seen) begin
         released_edges = 0;
         started = 1'b0;
+      end
+      if (stopping) begin
+        since_start++;
       end
       reset_seen = !rst_n;
       if (rst_n) begin
@@ -121,8 +129,14 @@ module clock_reset_tb;
       // A reset that asserts before the sample is checked by its own monitor
       #100;
       if (!reset_seen) begin
-        if (!started) begin
+        if (stopping) begin
+          check(half_clk == (since_start % 2 == 0), "half_clk level on the last edge");
+          check(quarter_clk == (since_start % 4 < 2), "quarter_clk level on the last edge");
+        end else if (!started) begin
           check(!half_clk && !quarter_clk, "divider running before start");
+          check(macro_block, "SRAM enables not blocked while stopped");
+        end
+        if (!started) begin
           check(phase == 2'd0, "phase not resting at 0");
           check(!qphase_out, "qphase_out high while stopped");
           check(root_reset && half_reset && quarter_reset, "DSP reset released before start");
@@ -134,6 +148,7 @@ module clock_reset_tb;
           check(half_reset == (since_start < 4), "half_reset release");
           check(quarter_reset == (since_start < 8), "quarter_reset release");
           check(root_reset == (since_start < 12), "root_reset release");
+          check(macro_block == (since_start == 0), "SRAM enable block release");
           if (since_start == 12) begin
             check(released_edges <= 32, "not ready within 32 root cycles");
             if (released_edges > slowest_ready) begin

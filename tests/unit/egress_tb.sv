@@ -36,6 +36,8 @@ module egress_tb;
   logic         tap_last;
   logic         tap_ready = 1'b0;
 
+  logic macro_block = 1'b0;
+
   egress dut (.*);
 
   // Clocks

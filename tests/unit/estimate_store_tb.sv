@@ -19,6 +19,8 @@ module estimate_store_tb;
   logic        read_valid;
   logic [63:0] read_data;
 
+  logic macro_block = 1'b0;
+
   estimate_store dut (.*);
 
   // Clocks
