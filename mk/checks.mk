@@ -5,7 +5,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
 .PHONY: ci bench mutants early checks own-checks clock-report slvt utilization \
-        divider-edges reset-xcheck scan-shift check-faults signoff unit-tests clock-slew
+        divider-edges reset-xcheck reset-paths scan-shift check-faults signoff unit-tests clock-slew
 
 # The sign-off command's function checks on the RTL
 bench:
@@ -24,6 +24,9 @@ divider-edges:
 
 reset-xcheck:
 	bash scripts/reset_xcheck.sh
+
+reset-paths:
+	bash scripts/reset_paths.sh
 
 clock-report: $(B)/10_final.odb
 	DATABASE=$< $(OPENROAD) scripts/clock_report.tcl
@@ -46,7 +49,7 @@ scan-shift: $(B)/10_final.odb
 check-faults:
 	bash tests/faults/run_faults.sh
 
-own-checks: divider-edges reset-xcheck clock-report slvt utilization scan-shift
+own-checks: divider-edges reset-xcheck reset-paths clock-report slvt utilization scan-shift
 
 # Continuous integration: function checks, the flow through global
 # placement, the early sign-off run and the floorplan targets

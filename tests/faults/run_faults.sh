@@ -46,6 +46,12 @@ patch -s -o - rtl/clock_reset.sv tests/cases/divider_free_start.patch > "$out/cl
 expect pass "divider_edges" scripts/divider_edges.sh
 expect fail "divider_edges free start" env CLOCK_RESET=$out/clock_reset.sv scripts/divider_edges.sh
 
+# Result table enables gated by the asynchronous quarter reset
+mkdir -p "$out/rtl"
+patch -s -o "$out/rtl/egress.sv" rtl/egress.sv tests/cases/async_result_enable.patch
+expect pass "reset_paths" scripts/reset_paths.sh
+expect fail "reset_paths asynchronous result enable" env RTL_DIR=$out/rtl scripts/reset_paths.sh
+
 # A record valid that no reset reaches
 expect fail "reset_xcheck unreset valid" env RTL_DIR=tests/cases/unreset_valid scripts/reset_xcheck.sh
 
