@@ -8,9 +8,6 @@ module reset_sync #(
 );
 
   logic [STAGES-1:0] stage;
-  logic [STAGES:0]   shifted;
-
-  assign shifted = {stage, 1'b0};
 
   // These are the only asynchronous flops of the block and stay out of the
   // scan chains.
@@ -18,7 +15,7 @@ module reset_sync #(
     if (!reset_n) begin
       stage <= '1;
     end else begin
-      stage <= shifted[STAGES-1:0];
+      stage <= STAGES'({stage, 1'b0});
     end
   end
 

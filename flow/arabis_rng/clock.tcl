@@ -148,7 +148,7 @@ foreach entry $held {
 # joins run_next, because hold repair would otherwise pad the joined net and
 # spend the qphase_in budget into the root registers.
 set generator_pads 3
-foreach name {u_clock_reset.running_reg u_clock_reset.arm_reset_reg} {
+foreach name {u_clock_reset.running_reg u_clock_reset.arm_reset_reg u_clock_reset.arm_async_reset_reg} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { stage_error "no generator flop $name" }
   set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
