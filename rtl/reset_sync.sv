@@ -15,7 +15,7 @@ module reset_sync #(
     if (!reset_n) begin
       stage <= '1;
     end else begin
-      stage <= {stage[STAGES-2:0], 1'b0};
+      stage <= STAGES'({stage, 1'b0});
     end
   end
 
