@@ -259,8 +259,9 @@ package arabis_model_pkg;
 
   // Groups and APB accesses go in the order in which they reach the block,
   // and the expected records and beats come out in queues. The model has no
-  // cycles: a search runs to completion as soon as the store becomes
-  // searching. With hold_search set, the store stays searching until the
+  // cycles: a search gives its records as soon as the store becomes
+  // searching, and the store is idle again after the group that started it.
+  // With hold_search set, the store stays searching until the
   // testbench calls end_search, for runs that open a window during a search.
   class arabis_model;
 
@@ -457,14 +458,21 @@ package arabis_model_pkg;
       return 0;
     endfunction
 
+    // A search that this group starts ends only after the group's own store
+    // decision, because the block's search lasts far longer than one group.
     function void group(group_t group, longint quarter);
+      if (group.map_start) map_start();
+      slot_group(group, quarter);
+      if (!hold_search) end_search();
+    endfunction
+
+    function void slot_group(group_t group, longint quarter);
       int descriptor, header, repeat_number, entry;
       logic [27:0] word, head;
       int first, length, log2r;
       bit probe_kind, first_group, last_group;
       longint i_value, q_value, old_i, old_q, address;
 
-      if (group.map_start) map_start();
       if (!find_slot(group, descriptor, header, repeat_number)) return;
 
       word = table_word[current][descriptor];
@@ -580,7 +588,6 @@ package arabis_model_pkg;
         if (probes[n].discarded) continue;
         search(probes[n]);
       end
-      if (!hold_search) end_search();
     endfunction
 
     // The rotator bank reported the end of the search
