@@ -26,7 +26,7 @@ sdc = ["constraints/shift.sdc"]
 top = "arabis_rng_tb"
 files = ["model/arabis_model_pkg.sv", "tb/arabis_traffic_pkg.sv", "tb/arabis_rng_tb.sv"]
 plusargs = ["+test=counter_clear", "+test=clear_race", "+test=clear_saturated", "+test=clear_saturated_list",
-            "+test=clear_reset"]
+            "+test=clear_reset", "+test=map_start_search", "+test=stale_entry", "+test=apb_short_reset"]
 
 [[macro]]
 name = "fakeram_256x64"

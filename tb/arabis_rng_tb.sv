@@ -239,6 +239,7 @@ module arabis_rng_tb;
   int          detections_matched = 0;
   int          searches_matched = 0;
   int          beats_matched = 0;
+  int          beats_seen = 0;
   int          latency_max = 0;
   observed_t   record_log [$];
 
@@ -309,6 +310,7 @@ module arabis_rng_tb;
   endfunction
 
   function automatic void take_beat(logic [127:0] data, logic last, longint sampled_at);
+    beats_seen++;
     observed_beats.push_back('{data: data, last: last, ordinal: searches_seen});
     compare_outputs();
   endfunction
@@ -427,6 +429,10 @@ module arabis_rng_tb;
       #0.2;
       if (fft_phase == 2'(phase)) break;
     end
+    end_dsp_reset();
+  endtask
+
+  task automatic end_dsp_reset();
     rst_n = 1'b1;
     reset_rise_cycle = root_cycle;
     first_qphase_cycle = -1;
@@ -2162,6 +2168,202 @@ module arabis_rng_tb;
   endtask
 
 
+  // map_start_search: the first group of a MAP discards the last open probe,
+  // which starts a search, and is also the first group of a probe slot
+  task automatic run_map_start_search();
+    scene = new(32'd181);
+    scene.channel(0, 64);
+    scene.channel(1, 64);
+    scene.noise = 100.0;
+    scene.burst(0, 0, 1, 0, 1, 9000.0, 30.0, 0.4);
+    scene.burst(1, 2, 1, 1, 2, 8000.0, -50.0, 1.3);
+    load_table('{
+      header_word(0, 1, 1),
+      descriptor_word(10, 0, 0, 1),
+      header_word(1, 1, 1),
+      descriptor_word(11, 1, 2, 1)});
+    commit();
+    tap_mode = TAP_HOLD;
+    model.hold_search = 1;
+
+    // MAP A ends with probe 10 complete and probe 11 open
+    send_run(0, 0, 1);
+    send_run(1, 0, 0);
+    send_run(1, 1, 0);
+    send_run(0, 1, 0);
+    wait_sent();
+    expect_register(ADDRESS_STATUS, 32'h0000_0025, "STATUS at the end of MAP A (averaging, 2 probes)");
+
+    // MAP B starts on probe 10's slot
+    send_run(0, 0, 1);
+    wait_sent();
+    expect_register(ADDRESS_ABORT_COUNT, 32'd1, "ABORT_COUNT after the start of MAP B");
+    expect_register(ADDRESS_BUSY_COUNT, 32'd1, "BUSY_COUNT after the start of MAP B");
+    expect_register(ADDRESS_STATUS, 32'h0000_0029, "STATUS after the start of MAP B (searching, 2 probes)");
+
+    // probe 10 of MAP A is searched and sends its taps
+    tap_mode = TAP_ALWAYS;
+    drain();
+    wait_store_idle();
+    model.end_search();
+    model.hold_search = 0;
+    check(searches_matched == 1 && beats_matched == 4 && beats_seen == 4,
+          $sformatf("search record and 4 tap beats of probe 10 (%0d search records and %0d of %0d tap beats matched)",
+                    searches_matched, beats_matched, beats_seen));
+
+    // the same two MAPs with the tap lane free, so the model ends its search within the group
+    send_run(0, 0, 1);
+    send_run(1, 0, 0);
+    send_run(1, 1, 0);
+    send_run(0, 1, 0);
+    send_run(0, 0, 1);
+    wait_sent();
+    drain();
+    wait_store_idle();
+    expect_register(ADDRESS_BUSY_COUNT, 32'd2, "BUSY_COUNT after the second start of MAP B");
+    check(searches_matched == 2 && beats_matched == 8, $sformatf("%0d of 2 search records, %0d of 8 tap beats", searches_matched, beats_matched));
+    final_checks('{10, 11});
+  endtask
+
+
+  // stale_entry: a probe whose first repeats give no detection result, in a
+  // list entry that last held a passing probe
+  task automatic run_stale_entry();
+    logic [63:0] search = '0;
+    int repeats_seen = 0;
+    scene = new(32'd191);
+    scene.channel(0, 512);
+    scene.noise = 300.0;
+    write_register(ADDRESS_THRESHOLD, 32'd120);
+
+    // list entry 0 holds a passing probe first
+    load_table('{header_word(0, 0, 1), descriptor_word(170, 0, 4, 2)});
+    commit();
+    scene.burst(0, 4, 2, 0, 0, 9000.0, 40.0, 0.2);
+    send_symbols(0, 0);
+    wait_sent();
+    drain();
+    wait_store_idle();
+    check(searches_matched == 1 && beats_matched == 8, $sformatf("probe 170 passed and sent %0d of 8 tap beats", beats_matched));
+
+    // The ranging slot has the lower index and takes block 17 in symbols 0
+    // and 1, so probe 160 gets results only in repeats 2 and 3, from noise.
+    load_table('{
+      header_word(0, 1, 0),
+      descriptor_word(161, 0, 17, 1),
+      header_word(0, 2, 1),
+      descriptor_word(160, 0, 16, 2)});
+    commit();
+    scene.clear();
+    scene.burst(0, 17, 1, 0, 1, 9000.0, -60.0, 1.1);
+    send_symbols(0, 3);
+    wait_sent();
+    drain();
+    wait_store_idle();
+
+    foreach (record_log[n]) begin
+      logic [63:0] record = record_log[n].data;
+      if (record[63] && record[62:54] == 160) search = record;
+      if (!record[63] && record[62:54] == 160) begin
+        repeats_seen |= 1 << record[48:46];
+        if (record[53]) fail($sformatf("probe 160 passed in repeat %0d: %s", record[48:46], describe(record)));
+      end
+    end
+    check(repeats_seen == 4'b1100, $sformatf("probe 160 has detection records of repeats 2 and 3 alone (mask %04b)", repeats_seen));
+    check(search === 64'hA800_0000_0000_0000,
+          $sformatf("probe 160 search record %016h (expected a800000000000000, not detected)", search));
+    check(beats_seen == 8, $sformatf("no tap beats for probe 160 (%0d tap beats after probe 170's 8)", beats_seen - 8));
+    final_checks('{170, 160, 161});
+  endtask
+
+
+  // apb_short_reset: short rst_n pulses early in a write that crosses
+  // The setup phase starts 0.7 ns after a pclk edge, so the block samples the
+  // access 9.3 ns later. rst_n falls position ns into the access and stays
+  // low for width ns. Once DSP_STATUS reads 0 the register is read at once.
+  task automatic short_reset_write(logic [11:0] address, logic [31:0] value, real position, real width,
+                                   output bit error, output logic [31:0] after);
+    logic [31:0] data;
+    bit read_error;
+    realtime ready_at;
+    @(posedge pclk);
+    #0.7;
+    fork
+      apb_transfer(1'b1, address, value, data, error, 1);
+      begin
+        #(position);
+        assert_dsp_reset();
+        #(width);
+        end_dsp_reset();
+      end
+    join
+    wait_dsp_ready(ready_at);
+    apb_transfer(1'b0, address, 32'd0, after, read_error, 1);
+    if (read_error) fail($sformatf("first access once ready: read of 0x%03h ends with pslverr", address));
+  endtask
+
+  // A write that completes is answered before rst_n falls, so the reset
+  // clears it too. Either way the register must read its reset value.
+  task automatic run_apb_short_reset();
+    int widths [$] = '{1, 2, 3, 5, 7, 9, 10, 12, 14, 16, 18, 20};
+    int control_widths [$] = '{1, 3, 5, 9, 12};
+    int trials = 0, changed = 0;
+    logic [31:0] data;
+    bit error;
+
+    // the case as first seen
+    short_reset_write(ADDRESS_THRESHOLD, 32'h0000_2222, 2.7, 4.9, error, data);
+    check(error && data === 32'h0000_FF00,
+          $sformatf("rst_n from 2.7 to 7.6 ns into a THRESHOLD write: pslverr %b, then THRESHOLD reads 0x%08h (expected pslverr 1, 0x0000ff00)",
+                    error, data));
+    short_reset_write(ADDRESS_CONTROL, 32'd1, 2.7, 4.9, error, data);
+    check(error && data === 32'd0,
+          $sformatf("rst_n from 2.7 to 7.6 ns into a write of 1 to CONTROL: pslverr %b, then CONTROL reads 0x%08h (expected pslverr 1, 0)",
+                    error, data));
+
+    // positions 0 to 29.7 ns in steps of 2.7 ns
+    foreach (widths[w]) begin
+      int refused = 0, acted = 0;
+      for (int p = 0; p < 12; p++) begin
+        short_reset_write(ADDRESS_THRESHOLD, 32'h0000_2222, 2.7 * p, widths[w] * root_period, error, data);
+        refused += error;
+        trials++;
+        if (data !== 32'h0000_FF00) begin
+          acted++;
+          fail($sformatf("rst_n %0.1f ns into a THRESHOLD write for %0d root cycles: pslverr %b, then THRESHOLD reads 0x%08h, expected 0x0000ff00",
+                         2.7 * p, widths[w], error, data));
+        end
+      end
+      $display("rst_n of %0d root cycles: %0d of 12 THRESHOLD writes ended with pslverr, %0d changed THRESHOLD",
+               widths[w], refused, acted);
+      changed += acted;
+    end
+
+    foreach (control_widths[w]) begin
+      int refused = 0, acted = 0;
+      for (int p = 0; p < 12; p++) begin
+        short_reset_write(ADDRESS_CONTROL, 32'd1, 2.7 * p, control_widths[w] * root_period, error, data);
+        refused += error;
+        trials++;
+        if (data !== 32'd0) begin
+          acted++;
+          fail($sformatf("rst_n %0.1f ns into a write of 1 to CONTROL for %0d root cycles: pslverr %b, then CONTROL reads 0x%08h, expected 0",
+                         2.7 * p, control_widths[w], error, data));
+        end
+      end
+      $display("rst_n of %0d root cycles: %0d of 12 CONTROL writes ended with pslverr, %0d left COMMIT set",
+               control_widths[w], refused, acted);
+      changed += acted;
+    end
+    check(changed == 0, $sformatf("%0d of %0d writes met by a short rst_n acted after the reset", changed, trials));
+
+    // the crossing still works
+    write_register(ADDRESS_THRESHOLD, 32'h0000_0321);
+    expect_register(ADDRESS_THRESHOLD, 32'h0000_0321, "THRESHOLD after the sweep");
+    expect_register(ADDRESS_CONTROL, 32'd0, "CONTROL after the sweep");
+  endtask
+
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", root_period));
@@ -2185,6 +2387,9 @@ module arabis_rng_tb;
       "clear_saturated": run_clear_saturated();
       "clear_saturated_list": run_clear_saturated_list();
       "clear_reset":     run_clear_reset();
+      "map_start_search": run_map_start_search();
+      "stale_entry":     run_stale_entry();
+      "apb_short_reset": run_apb_short_reset();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
