@@ -3,6 +3,8 @@
 // there, and later groups of that slot find their entry by descriptor index.
 // The store goes from averaging to searching once every stored probe is
 // complete or discarded, and back to idle with an empty list on search_done.
+// At a map start the discards come first, then the search test, and then the
+// group's own store decision.
 module probe_list (
   input  logic             clock,
   input  logic             reset,
@@ -59,6 +61,7 @@ module probe_list (
   logic [ENTRIES-1:0]      open;
   logic                    known;
   logic [3:0]              known_entry;
+  logic                    searching;
   logic                    try_store;
   logic                    space_left;
   logic                    list_left;
@@ -94,12 +97,16 @@ module probe_list (
   end
 
   // store decision at the first group of repeat 0
+  // A map start discards every open entry, so in averaging it always starts the
+  // search. We test the map start directly to keep the entry match out of the
+  // store decision.
+  assign searching = state == SEARCHING || (state == AVERAGING && group_map_start);
   assign try_store = group_valid && found && slot_kind && slot_first && slot_repeat == 3'd0 && !known;
   assign space_left = {1'b0, free_unit} + {2'b00, slot_length} <= 10'd256;
   assign list_left = !count[4];
-  assign allocate = try_store && state != SEARCHING && space_left && list_left;
-  assign busy_event = try_store && state == SEARCHING;
-  assign full_event = try_store && state != SEARCHING && !(space_left && list_left);
+  assign allocate = try_store && !searching && space_left && list_left;
+  assign busy_event = try_store && searching;
+  assign full_event = try_store && !searching && !(space_left && list_left);
 
   assign store = known || allocate;
   assign store_probe = known ? known_entry : count[3:0];
@@ -115,8 +122,9 @@ module probe_list (
       complete_next[known_entry] = 1'b1;
   end
 
+  // search test on the discards of this group alone
   assign discarded_next = discarded | discarding;
-  assign closed = !allocate && (&(~used | complete_next | discarded_next));
+  assign closed = &(~used | complete_next | discarded_next);
 
   // store state
   always_comb begin

@@ -62,6 +62,9 @@ module ingress_tb;
   logic [15:0]       busy_count;
   logic [15:0]       full_count;
   logic [15:0]       abort_count;
+  logic              busy_clear;
+  logic              full_clear;
+  logic              abort_clear;
   logic              search_start;
   logic [15:0][7:0]  probe_base;
   logic [15:0][7:0]  probe_length;
@@ -123,6 +126,8 @@ module ingress_tb;
   bit          reads_done;
   event        start_reads;
   event        start_reset;
+  event        start_clear;
+  bit          clear_armed;
 
   int          root_edge;
   int          quarter_edge;
@@ -195,6 +200,18 @@ module ingress_tb;
     return {9'd0, 3'd7, 8'(first_symbol), 2'(log2r), kind, 5'd0};
   endfunction
 
+  // averaging ends when every stored probe is complete or discarded
+  function automatic void search_test();
+    bit closed;
+    if (model_state != AVERAGING)
+      return;
+    closed = 1'b1;
+    for (int e = 0; e < model_count; e++)
+      closed = closed && (entry_complete[e] || entry_discarded[e]);
+    if (closed)
+      model_state = SEARCHING;
+  endfunction
+
   // model of one accepted group
   task automatic model_group(input group_t g, input bit commit, input int edge_quarter, input int edge_root);
     int          slot;
@@ -209,7 +226,6 @@ module ingress_tb;
     bit          is_last;
     int          entry;
     bit          allocated;
-    bit          closed;
     estimate_t   estimate;
 
     if (search_done_edge >= 0 && edge_quarter >= search_done_edge) begin
@@ -237,14 +253,24 @@ module ingress_tb;
     if (!g.valid)
       return;
 
-    // discard at the start of a MAP
-    if (g.map_start)
+    // a counter clear that meets this group keeps its events alone
+    if (g.map_start && clear_armed) begin
+      model_busy = 0;
+      model_abort = 0;
+      clear_armed = 1'b0;
+    end
+
+    // discard at the start of a MAP, then the search test, ahead of the
+    // group's own store decision
+    if (g.map_start) begin
       for (int e = 0; e < model_count; e++)
         if (!entry_complete[e] && !entry_discarded[e]) begin
           entry_discarded[e] = 1'b1;
           if (model_abort < 65535)
             model_abort++;
         end
+      search_test();
+    end
 
     // match, lowest index first
     slot = -1;
@@ -336,14 +362,7 @@ module ingress_tb;
       end
     end
 
-    // averaging ends when every stored probe is complete or discarded
-    if (model_state == AVERAGING) begin
-      closed = 1'b1;
-      for (int e = 0; e < model_count; e++)
-        closed = closed && (entry_complete[e] || entry_discarded[e]);
-      if (closed)
-        model_state = SEARCHING;
-    end
+    search_test();
   endtask
 
   // one clk_quarter cycle of input
@@ -569,6 +588,23 @@ module ingress_tb;
       reset_after(6);
     end
 
+  // Clear BUSY_COUNT and ABORT_COUNT in the quarter cycle in which the probe
+  // list takes the next in_map_start group.
+  initial
+    forever begin
+      @(start_clear);
+      do begin
+        @(posedge quarter_clk);
+        #1;
+      end while (!(dut.match_valid && dut.match_map_start));
+      busy_clear = 1'b1;
+      abort_clear = 1'b1;
+      @(posedge quarter_clk);
+      #1;
+      busy_clear = 1'b0;
+      abort_clear = 1'b0;
+    end
+
   task automatic reads_during_traffic();
     reads_done = 1'b0;
     -> start_reads;
@@ -633,10 +669,14 @@ module ingress_tb;
     rotator_wait = 0;
     search_done_edge = -1;
     searches = 0;
+    clear_armed = 1'b0;
     contention = 0;
     root_edge = 0;
     quarter_edge = 0;
     search_done = 1'b0;
+    busy_clear = 1'b0;
+    full_clear = 1'b0;
+    abort_clear = 1'b0;
     in_valid = 1'b0;
     commit_write = 1'b0;
     table_request = 1'b0;
@@ -714,6 +754,32 @@ module ingress_tb;
     rotator_enable = 1'b1;
     idle(16);
     rotator_enable = 1'b0;
+
+    // A map start that discards the open probe starts the search, and the
+    // probe slot of its own first group is counted busy and not stored. The
+    // counter clears meet that group.
+    write_next(0, header(0, 1, 1'b1));
+    write_next(1, descriptor(10, 0, 0, 1));
+    write_next(2, header(1, 1, 1'b1));
+    write_next(3, descriptor(11, 1, 2, 1));
+    commit_now();
+    run(0, 0, 16, 1'b1, 1'b0, 0);
+    run(1, 0, 16, 1'b0, 1'b0, 0);
+    run(1, 1, 16, 1'b0, 1'b0, 0);
+    run(0, 1, 16, 1'b0, 1'b0, 0);
+    check_status("MAP A");
+    check(model_state == AVERAGING && model_count == 2, "MAP A stored both probes");
+    clear_armed = 1'b1;
+    -> start_clear;
+    run(0, 0, 16, 1'b1, 1'b0, 0);
+    check_status("MAP B start");
+    check(store_state == 2'd2 && probe_count == 5'd2 && busy_count == 16'd1 && abort_count == 16'd1,
+          "MAP B start searches two probes, counts one busy slot and one discard");
+    check(searches == 3, "MAP B start signalled the search");
+    rotator_enable = 1'b1;
+    idle(16);
+    rotator_enable = 1'b0;
+    check_status("after MAP B search");
 
     // commit in the cycle of in_map_start waits for the next one; the words
     // of the old table are not valid in the new next table
