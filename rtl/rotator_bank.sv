@@ -16,7 +16,10 @@ module rotator_bank #(
   input  logic             det_valid,
   input  logic             det_store,
   input  logic [3:0]       det_probe,
+  // Every repeat follows the same rule, so the repeat number goes unused.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]       det_repeat,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             det_detected,
   input  logic [15:0]      det_metric,
   input  logic [15:0]      det_timing,
@@ -167,23 +170,25 @@ module rotator_bank #(
   // per-probe detection summary
   // Results are registered, compared with their entry and written over three cycles. Two results
   // for one probe are always at least 16 cycles apart, so an update never reads an entry that
-  // the one before it is still writing. Repeat 0 always rewrites the entry, so entries left from
-  // an earlier search never count.
+  // the one before it is still writing. We clear every entry at reset and while search_done is
+  // high, which is before the list hands it out again. A probe that gets no repeat 0 result (a
+  // lower-index slot took its last group) then still starts as failed.
   logic        result_valid;
   logic [3:0]  result_probe;
-  logic        result_first;
   logic        result_detected;
   logic [15:0] result_metric;
   logic [15:0] result_timing;
   logic        update_valid;
   logic [3:0]  update_probe;
-  logic        update_detected;
   logic [15:0] update_metric;
   logic [15:0] update_timing;
 
+  logic              summary_clear;
   logic [15:0]       entry_detected;
   logic [15:0][15:0] entry_metric;
   logic [15:0][15:0] entry_timing;
+
+  assign summary_clear = root_reset || search_done;
 
   always_ff @(posedge root_clk) begin
     if (root_reset) begin
@@ -192,27 +197,28 @@ module rotator_bank #(
     end else begin
       result_valid <= det_valid && det_store;
       update_valid <= result_valid
-                      && (result_first
-                          || (result_detected
-                              && (!entry_detected[result_probe]
-                                  || $signed(result_metric) > $signed(entry_metric[result_probe]))));
+                      && result_detected
+                      && (!entry_detected[result_probe]
+                          || $signed(result_metric) > $signed(entry_metric[result_probe]));
     end
   end
 
   always_ff @(posedge root_clk) begin
     result_probe <= det_probe;
-    result_first <= det_repeat == 3'd0;
     result_detected <= det_detected;
     result_metric <= det_metric;
     result_timing <= det_timing;
 
     update_probe <= result_probe;
-    update_detected <= result_detected;
     update_metric <= result_metric;
     update_timing <= result_timing;
 
-    if (update_valid) begin
-      entry_detected[update_probe] <= update_detected;
+    if (summary_clear) begin
+      entry_detected <= '0;
+      entry_metric <= '0;
+      entry_timing <= '0;
+    end else if (update_valid) begin
+      entry_detected[update_probe] <= 1'b1;
       entry_metric[update_probe] <= update_metric;
       entry_timing[update_probe] <= update_timing;
     end

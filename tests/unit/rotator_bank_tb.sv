@@ -132,6 +132,7 @@ module rotator_bank_tb;
   int          plan_amplitude [16];
   int          plan_noise [16];
   bit          plan_pass [16][8];
+  bit          plan_sent [16][8];
   logic [15:0] plan_metric [16][8];
   logic [15:0] plan_timing [16][8];
   bit          plan_detected [16];
@@ -325,7 +326,7 @@ module rotator_bank_tb;
     best = '0;
     plan_coarse[probe] = '0;
     for (int r = 0; r < plan_repeats[probe]; r++) begin
-      if (plan_pass[probe][r] && (!found || $signed(plan_metric[probe][r]) > $signed(best))) begin
+      if (plan_sent[probe][r] && plan_pass[probe][r] && (!found || $signed(plan_metric[probe][r]) > $signed(best))) begin
         found = 1'b1;
         best = plan_metric[probe][r];
         plan_coarse[probe] = plan_timing[probe][r];
@@ -534,12 +535,13 @@ module rotator_bank_tb;
 
   // Detection results in repeat order, with foreign results that must not count. Results of
   // different probes may follow each other in consecutive cycles, and results of one probe are
-  // at least 16 cycles apart, as from the detector.
+  // at least 16 cycles apart, as from the detector. A repeat whose last group a lower-index slot
+  // took sends no result.
   task automatic send_detections(input bit skip_first = 1'b0);
     for (int r = 0; r < 8; r++) begin
       wait_cycles(16);
       for (int p = 0; p < plan_count; p++) begin
-        if (r < plan_repeats[p] && !(skip_first && p == 0 && r == 0)) begin
+        if (r < plan_repeats[p] && plan_sent[p][r] && !(skip_first && p == 0 && r == 0)) begin
           detection(p, r, 1'b1);
           if ($urandom_range(0, 2) == 0) begin
             @(negedge root_clk);
@@ -585,6 +587,7 @@ module rotator_bank_tb;
       plan_phase[p] = -1;
       for (int r = 0; r < 8; r++) begin
         plan_pass[p][r] = $urandom_range(0, 2) != 0;
+        plan_sent[p][r] = $urandom_range(0, 7) != 0;
         plan_metric[p][r] = 16'($urandom_range(0, 4) * 40 - 60);
         plan_timing[p][r] = 16'($urandom_range(0, 8000) - 4000);
       end
@@ -599,6 +602,7 @@ module rotator_bank_tb;
   task automatic set_repeat(input int probe, input int r, input bit pass, input logic [15:0] metric,
                             input logic [15:0] timing);
     plan_pass[probe][r] = pass;
+    plan_sent[probe][r] = 1'b1;
     plan_metric[probe][r] = metric;
     plan_timing[probe][r] = timing;
   endtask
@@ -607,6 +611,11 @@ module rotator_bank_tb;
   // clean ramp.
   task automatic directed_plan();
     random_plan(8, 4);
+    for (int p = 0; p < 8; p++) begin
+      for (int r = 0; r < 8; r++) begin
+        plan_sent[p][r] = 1'b1;
+      end
+    end
     plan_discarded[0] = 1'b0;
     plan_length[0] = 2;
     plan_repeats[0] = 4;
@@ -754,6 +763,22 @@ module rotator_bank_tb;
     check(stall_seen, "replay never stalled on tap credits");
     check(plan_coarse[0] == 16'd1234 && plan_coarse[4] == 16'd3300 && !plan_detected[1] && !plan_detected[2]
           && !plan_detected[7], "directed plan");
+
+    // Entries 0 and 4 passed above. Now neither probe gets a repeat 0 result: probe 0 fails its
+    // other repeat, and probe 4 passes later repeats with lower metrics than the entry held.
+    random_plan(6, 4);
+    plan_discarded[0] = 1'b0;
+    plan_repeats[0] = 2;
+    set_repeat(0, 1, 1'b0, 16'hfe0c, 16'd40);
+    plan_sent[0][0] = 1'b0;
+    plan_discarded[4] = 1'b0;
+    plan_repeats[4] = 4;
+    set_repeat(4, 1, 1'b1, 16'hff9c, 16'd2100);
+    set_repeat(4, 2, 1'b0, 16'd90, 16'd2200);
+    set_repeat(4, 3, 1'b1, 16'hffce, 16'd2300);
+    plan_sent[4][0] = 1'b0;
+    run_search("no repeat 0 result");
+    check(!plan_detected[0] && plan_detected[4] && plan_coarse[4] == 16'd2300, "no repeat 0 plan");
 
     // random searches at other store latencies
     for (int n = 0; n < 6; n++) begin
