@@ -18,13 +18,16 @@ fail() {
 files=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
   || fail "design.json has no readable file list"
 sources=""
+taken=0
 for file in $files; do
   if [ -f "$rtl_dir/$(basename "$file")" ]; then
     sources+=" $rtl_dir/$(basename "$file")"
+    taken=$((taken + 1))
   else
     sources+=" $file"
   fi
 done
+[ "$taken" -gt 0 ] || fail "no source of design.json found in '$rtl_dir'"
 
 # Clock cells and SRAM wrappers stay black boxes, so their ports are the ends
 # of a path. The kit's Liberty and the SRAM models only let them elaborate.

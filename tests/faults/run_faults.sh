@@ -42,13 +42,15 @@ expect fail "utilization without macro" env DATABASE=$out/fixture/fixture_no_mac
   openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 # Dividers that start without waiting for qphase_in
-patch -s -o - rtl/clock_reset.sv tests/cases/divider_free_start.patch > "$out/clock_reset.sv"
+patch -s -o - rtl/clock_reset.sv tests/cases/divider_free_start.patch > "$out/clock_reset.sv" \
+  || { echo "FAIL divider_free_start.patch does not apply"; failed=$((failed + 1)); }
 expect pass "divider_edges" scripts/divider_edges.sh
 expect fail "divider_edges free start" env CLOCK_RESET=$out/clock_reset.sv scripts/divider_edges.sh
 
 # Result table enables gated by the asynchronous quarter reset
 mkdir -p "$out/rtl"
-patch -s -o "$out/rtl/egress.sv" rtl/egress.sv tests/cases/async_result_enable.patch
+patch -s -o - rtl/egress.sv tests/cases/async_result_enable.patch > "$out/rtl/egress.sv" \
+  || { echo "FAIL async_result_enable.patch does not apply"; failed=$((failed + 1)); }
 expect pass "reset_paths" scripts/reset_paths.sh
 expect fail "reset_paths asynchronous result enable" env RTL_DIR=$out/rtl scripts/reset_paths.sh
 
