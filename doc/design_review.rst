@@ -5,7 +5,9 @@ Arabis-RNG design review
 The plan was reviewed against the statement of work before design work began,
 by working concrete cases through it: traffic through every unit, limits,
 errors and mode changes, and the clock, area and timing budgets. A second
-review of the plan added cases R15 to R19. Each row gives the failing case, how
+review of the plan added cases R15 to R19. R26 to R30 are faults of
+revision 1.1, found in simulation on legal input and in the structure of its
+RTL, and mended in revision 1.2. Each row gives the failing case, how
 severe it is, the fix that the specification now carries (or the reason for
 none), and the testbench run or report that covers it. Testbench runs are
 named by their ``+test=`` argument.
@@ -80,9 +82,10 @@ named by their ``+test=`` argument.
        that never came, so ``apb_pready`` stayed low for the whole reset.
      - medium
      - The ``pclk`` side ends the access with ``apb_pslverr`` on the
-       synchronized DSP reset, and the quarter-side synchronizer is cleared
-       before release.
-     - ``apb_reset``
+       synchronized DSP reset. After its reset the quarter side takes no
+       request until the ``pclk`` side has seen that reset with its request
+       down (R28).
+     - ``apb_reset``, ``apb_short_reset``
    * - R9
      - A probe window that opened during a search lost repeat 1, and repeats
        2 to 4 were then averaged into the previous MAP's words.
@@ -273,9 +276,58 @@ named by their ``+test=`` argument.
        ``BUSY_COUNT`` and ``FULL_COUNT``, the discard count for
        ``ABORT_COUNT``). A clear is a DSP-side write like any other, so the
        existing refusal in reset and the ``rst_n`` give-up path serve it.
-       The block stays a version 1.0 layout with the change patched in.
      - ``counter_clear``, ``clear_race``, ``clear_saturated``,
-       ``clear_saturated_list``, ``clear_reset`` (revision 1.1's extra
-       bench); ``before_commit`` on the revision's register map; sign-off
-       run of revision 1.1 (equiv, rtl, gatesim of the twelve runs on the
-       ECO netlist)
+       ``clear_saturated_list``, ``clear_reset`` (extra bench runs);
+       ``before_commit`` on the revision's register map
+   * - R26
+     - A MAP start that began a search took its own probe slot's store
+       decision first: with probe 10 complete and probe 11 open at the end
+       of MAP A, the first group of MAP B discarded 11 but stored the new
+       slot, so ``STATUS`` read 0x35 (averaging, 3 probes), ``BUSY_COUNT``
+       stayed 0 and probe 10 was searched only once the list of 16 was full.
+     - medium
+     - The search test at a map start uses that group's discards alone, and
+       the group's own store decision then sees the store searching, so the
+       slot is counted in ``BUSY_COUNT`` and not stored.
+     - ``map_start_search``
+   * - R27
+     - A probe whose repeat 0 gave no detection result (its last block taken
+       by a lower-index ranging slot) kept the passed flag, metric and
+       coarse timing that its list entry held from an earlier probe, and was
+       searched and sent taps although every repeat failed.
+     - high
+     - ``rst_n`` and the end of every search clear each list entry's passed
+       flag, metric and timing, so an entry is handed out as not passed.
+     - ``stale_entry``
+   * - R28
+     - An APB write met by an ``rst_n`` pulse of 1 to 16 root cycles ended
+       with ``apb_pslverr`` and was then carried out: the quarter side left
+       its reset and served the request before the ``pclk`` side saw the
+       reset and failed the access. A stale ``COMMIT`` swapped in a table
+       that software had not committed.
+     - high
+     - The ``pclk`` side raises a flag once it sees the DSP reset with its
+       request down. A quarter-side wait flag, set by the quarter reset and
+       cleared by that flag through a two-flop synchronizer, holds off every
+       request.
+     - ``apb_short_reset``, APB unit testbench
+   * - R29
+     - The asynchronous assertion of the quarter reset gated the enable,
+       write, address and data pins of both result macros, so ``rst_n``
+       falling just after a ``clk_quarter`` edge could change them while
+       that edge reached the macros, and a kept result word could be half
+       written.
+     - high
+     - A root register blocks the enables of all twelve macros from the
+       root edge on which the dividers stop until the first root edge after
+       they start, neither of them a divided rising edge.
+     - ``reset_paths`` own check, ``divider_edges``
+   * - R30
+     - The dividers' D inputs took the asynchronously set arm reset, so
+       ``rst_n`` falling in their setup and hold window could send a runt
+       pulse or a late edge down both divided trees.
+     - high
+     - The generator sees ``rst_n`` through one plain ``clk_root`` flop after
+       its asynchronous stage, so the dividers stop on a root edge. Start-up
+       cycle counts are unchanged.
+     - ``reset_paths`` own check, ``divider_edges``

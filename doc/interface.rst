@@ -240,8 +240,8 @@ and ``apb_pready`` both high. ``apb_prdata`` and ``apb_pslverr`` are valid in
 that cycle. An access to a register of the ``pclk`` domain ends in its second
 cycle. So does an access to the DSP domains that starts while ``DSP_STATUS``
 shows them in reset, because the ``pclk`` side refuses it without crossing.
-Any other access crosses to ``clk_quarter`` and back and takes about ten
-``pclk`` cycles. A write that ends with ``apb_pslverr`` changes nothing,
+Any other access crosses to ``clk_quarter`` and back and ends within 12
+``pclk`` cycles in ``func``. A write that ends with ``apb_pslverr`` changes nothing,
 and a read that ends with it returns 0. The one exception is a write in flight
 when ``rst_n`` asserts: if it had already reached the DSP side, it may have
 landed in a slot or result table (which reset does not clear) although the
@@ -362,7 +362,7 @@ Where requests meet
      - Ingress goes first. The read waits for a free cycle and returns the
        stored word.
    * - An APB access to ``RESULT`` in the cycle in which egress writes a
-     result into the same bank
+       result into the same bank
      - Egress goes first and the access waits one cycle. A read of the word
        being written returns the new value. An APB write to a modem whose
        record leaves in the same cycle lands after it.
@@ -389,7 +389,9 @@ Where requests meet
    * - ``rst_n`` asserts during an access
      - The access ends with ``apb_pslverr`` unless its answer reached the
        ``pclk`` side before the synchronized reset did. A write that had
-       already reached a table may have landed there.
+       already reached a table may have landed there. Any other write that
+       ends with ``apb_pslverr`` changes nothing, whatever the width of the
+       ``rst_n`` pulse.
 
 
 Reset and start-up

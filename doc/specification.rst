@@ -307,7 +307,8 @@ When the state is averaging and every stored probe is complete or discarded,
 the state becomes searching and ingress signals the rotator bank. At a group
 with ``in_map_start`` the discards come first, then this test, and then the
 group's own store decision, so a probe slot that starts in a group that
-starts a search is counted in ``BUSY_COUNT``. The rotator
+starts a search is counted in ``BUSY_COUNT``, even when the list or the
+space is also full. The rotator
 bank reports the end of the search, and the store returns to idle with an
 empty list and all space free. Probes stored while another stored probe is
 still open are therefore searched together with it, and a probe slot that
@@ -436,7 +437,10 @@ bank then takes the stored probes in list order.
 
 For each probe it keeps, from the detection results of its repeats, whether any
 repeat passed and the coarse timing ``Dc`` of the passing repeat with the
-highest metric. The earliest repeat wins a tie. A probe whose repeats all
+highest metric. The earliest repeat wins a tie. Every list entry starts as
+not passed, since ``rst_n`` and the end of each search clear it before it is
+handed out again, so a probe whose repeat 0 gives no detection result is
+judged on its other repeats alone. A probe whose repeats all
 failed, or that was discarded, is not searched. A failed probe gets a search
 record with the detected flag clear and no taps. A discarded probe gets
 nothing.
@@ -759,10 +763,17 @@ synchronous reset, so that every one of them can be a scan flop.
 ``rst_n`` sequence
 ------------------
 
-1. While ``rst_n`` is low, the dividers are held, so ``clk_half`` and
-   ``clk_quarter`` stop low, and the root, half and quarter resets are
-   asserted. ``rec_valid``, ``tap_valid`` and the APB side's view of the DSP
-   are forced to their reset values at once, without waiting for a clock.
+1. ``rst_n`` falls. The root, half and quarter resets assert, and
+   ``rec_valid`` and ``tap_valid`` go low, at once, without waiting for a
+   clock. The clock generator sees ``rst_n`` only through a plain
+   ``clk_root`` flop, so the dividers make their last edge on the first root
+   edge after ``rst_n`` falls (the second, when ``rst_n`` falls inside that
+   edge's sampling window) and hold ``clk_half`` and ``clk_quarter`` low from
+   the next root edge until the start. ``qphase_out`` is low from the first
+   root edge. The ``pclk`` side sees the reset through a two-flop
+   synchronizer, so ``DSP_STATUS`` reads 1 and DSP accesses are refused from
+   the second ``pclk`` rising edge after ``rst_n`` falls (the third, when
+   ``rst_n`` falls just ahead of a ``pclk`` edge).
 2. ``rst_n`` rises. Two ``clk_root`` edges later the clock generator is armed.
 3. The armed generator waits for ``qphase_in``. ``qphase_in`` is a ``clk_root``
    strobe from the FFT, high in the root cycle that ends with the FFT's own
@@ -802,14 +813,24 @@ What each reset clears
      - APB slave state and the ``pclk`` side of the crossing
      - everything in the DSP domains, including registers
 
+The SRAM macros keep their contents because no pin of theirs changes near
+one of their clock edges while the reset asserts. A root register blocks
+every macro enable from the root edge on which the dividers stop until the
+first root edge after they start. Neither edge is a divided rising edge, and
+the last divided edge before the stop still sees the enables of the cycle
+before, so a write in progress either completes whole or does not start, and
+a request held in a register across the reset never reaches a macro.
+
 An APB access to a DSP resource while the DSP domains are in reset ends with
 ``apb_pslverr``, and so does an access in flight whose answer has not come
-back by the time the ``pclk`` side sees the DSP reset (through its
-synchronizer, a few ``pclk`` cycles after ``rst_n`` asserts), since the
-``clk_quarter`` side will never answer it. An access whose answer came back
-first ends normally. The ``pclk`` side
-then drops its request, and the quarter side of the crossing is cleared before
-its domain leaves reset, so no stale request survives.
+back by the time the ``pclk`` side sees the DSP reset (step 1 of the
+``rst_n`` sequence), since
+the ``clk_quarter`` side will never answer it. An access whose answer came
+back first ends normally. The ``pclk`` side then drops its request. After its
+reset the quarter side takes no request until the ``pclk`` side has seen that
+reset with its request down, so a write that ends with ``apb_pslverr``
+changes nothing, whatever the width of the ``rst_n`` pulse, and no stale
+request survives.
 
 When ``presetn`` asserts in the middle of an access, a write that has already
 crossed may still take effect. Whether it does is not defined, and the
