@@ -307,15 +307,21 @@ When the state is averaging and every stored probe is complete or discarded,
 the state becomes searching and ingress signals the rotator bank. At a group
 with ``in_map_start`` the discards come first, then this test, and then the
 group's own store decision, so a probe slot that starts in a group that
-starts a search is counted in ``BUSY_COUNT``, even when the list or the
-space is also full. The rotator
-bank reports the end of the search, and the store returns to idle with an
-empty list and all space free. Probes stored while another stored probe is
-still open are therefore searched together with it, and a probe slot that
-starts during a search is recorded but not stored. With R = 1 a probe
-completes within its own run, so of several probe slots of one R = 1 window
-in a symbol only the first is stored. The banks never see a search read and an
-averaging write in the same period.
+starts a search is counted in ``BUSY_COUNT``, even when the list or the space
+is also full. The rotator bank reports the end of the search, and the store
+returns to idle with an empty list and all space free. Probes stored while
+another stored probe is still open are therefore searched together with it,
+and a probe slot that starts during a search is recorded but not stored. With
+R = 1 a probe completes within its own run, so of several probe slots of one
+R = 1 window in a symbol only the first is stored. The banks never see a
+search read and an averaging write in the same period.
+
+The store is idle again at the latest 12 ``clk_quarter`` cycles after the
+edge that takes the last tap beat or search record of the search, or, for a
+search of discarded probes alone, 32 ``clk_quarter`` cycles after the
+``in_map_start`` group that started it. A probe slot whose first group
+arrives between the search's last output and that time may be stored or
+counted in ``BUSY_COUNT``.
 
 Gearbox
 -------
