@@ -56,6 +56,7 @@ function_lane() {
 simulation_lane() {
   step divider_edges make divider-edges
   step reset_xcheck make reset-xcheck
+  step reset_paths make reset-paths
 }
 
 flow_lane &
@@ -67,7 +68,7 @@ wait
 passed=0
 failed=0
 failures=""
-for name in function place early floorplan divider_edges reset_xcheck; do
+for name in function place early floorplan divider_edges reset_xcheck reset_paths; do
   read -r status seconds < "$logs/$name.status" 2>/dev/null || { status=1; seconds=0; }
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
