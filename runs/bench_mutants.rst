@@ -129,3 +129,43 @@ and in its report, for the two draws:
 The twelve runs take under a second of wall time together. Gate-level
 simulation of the new runs on the synthesized and routed netlists was not
 run here, because it needs the flow's databases.
+
+Revision 1.2
+============
+
+``signoff run signoff/arabis_rng.toml -j 5 --only lock,design,bench,coverage,mutants``
+on the revision 1.2 RTL (commit d809368, the sources of run r12-1) drew a
+new set, since the RTL changed. Its bars passed:
+
+::
+
+    PASS  bench        17 of 17 items passed, 146 s
+    PASS  coverage     3 of 3 items passed, 152 s
+    PASS  mutants      2 of 2 items passed, 336 s
+            note: survivor 17 (all): rtl/ingress_gearbox.sv:56: u_ingress.u_gearbox.est_match stuck at 1
+            note: survivor 23 (all): rtl/sram_64x28.sv:11: u_ingress.u_table0.enable stuck at 1 at pin ce_in of u_ingress.u_table0.u_macro
+            note: survivor 94 (control): rtl/egress.sv:253: u_egress.result_access inverted as the condition of 'if (result_access) begin', in the logic of u_egress.result_read
+            note: survivor 107 (control): rtl/apb_regs.sv:260: u_apb.request_taken stuck at 1 as the condition of 'if (request_taken) begin', in the logic of u_apb.access_wdata
+
+In ``mutants.csv``: all 28 of 30 caught, control 18 of 20 caught and one
+proved equivalent. Survivors 17 and 94 are the ``est_match`` and
+``result_read`` survivors above, at new line numbers.
+
+Survivor 107 is the ``access_wdata`` capture above. Its condition is now
+``request_taken``, which adds ``!restart_pending`` to the idle state and
+the synchronized request. The same argument holds: every extra capture
+loads the held request that is already there, and a capture while the
+quarter side waits after its reset changes no state that is read before
+the request is taken.
+
+Survivor 23 holds the enable of slot table 0 high. Its write pin is
+unchanged, so it adds reads, and one write. The reads change ``table0_rdata``
+in cycles in which nothing takes it: ingress takes the word only in the
+cycle after its own read (``match_read``), and the APB path only in
+``ACCESS_READ``, the cycle after ``apb_read``. The one write is a table
+write in flight when ``rst_n`` asserts, which the stale access registers
+repeat at the restart edge while ``macro_block`` would hold the enable low.
+The interface lets such a write land, so no allowed input tells the two
+apart. What the block guards against there is a register that went
+metastable at the last quarter edge before the stop, which RTL simulation
+does not show. The own check ``reset_paths`` covers the structure instead.
