@@ -447,3 +447,25 @@ run eco11-2's database):
    * - ``shift``, FF
      - +4,437.28 / +4,438.58
      - +8.19 / +7.89
+
+
+Revision 1.2
+============
+
+Revision 1.2 keeps revision 1.1's register map, ports and ``ID``
+(``0x41524E02``) and changes behaviour only where the specification now
+states it: the store decision at a MAP start that starts a search, the pass
+flag of a probe list entry, the APB crossing after a DSP reset, the stop of
+the dividers on a root edge after ``rst_n`` falls, and the SRAM enable block
+during reset (design review R26 to R30). Software sees the difference in
+``BUSY_COUNT`` and ``STATUS`` around such a MAP start, and in an APB write
+met by ``rst_n``, which now changes nothing when it ends with
+``apb_pslverr``. It cannot tell revision 1.2 from 1.1 by ``ID``.
+
+The revision is laid out anew from synthesis with version 1.0's floorplan,
+pin, power grid and clock scripts and the same ports and macros, so its
+outline, pins, macro places and power grid come from the same scripts and
+inputs as version 1.0's. No run has compared the two databases. The cell
+placement, the clock trees, the netlist, the SPEF, the Liberty models and
+the GDS are new. ``make handoff`` writes its hand-off set into
+``build/arabis_rng/handoff`` as for version 1.0.

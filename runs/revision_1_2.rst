@@ -1,0 +1,127 @@
+==================================================
+Revision 1.2: five fault mends and a new layout
+==================================================
+
+Revision 1.2 mends five faults of revision 1.1 (design review R26 to R30)
+and is laid out anew from synthesis. Its sources are version 1.0's RTL with
+revision 1.1's counter clear folded in (commit e7ccf7d, which applies
+``eco/1_1/counter_clear.patch`` to ``rtl/``, ``model/`` and ``tb/``) and the
+mends below. The mends reach the clock generator and the enables of all
+twelve macros, so a new layout was simpler and safer than a functional ECO
+on revision 1.1's database, which this machine did not hold.
+
+The mends
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Review row
+     - RTL change
+     - Seen failing on e7ccf7d's RTL
+     - After the mend (commit d809368)
+   * - R26, store decision at a MAP start
+     - ``probe_list``: the search test uses the group's discards alone, and
+       the store decision sees ``searching`` when an averaging store meets
+       ``in_map_start``
+     - run ``map_start_search``: ``BUSY_COUNT after the start of MAP B reads
+       0x00000000 (expected 0x00000001)``, ``STATUS ... reads 0x00000035
+       (expected 0x00000029)``, BENCH FAIL (12 errors)
+     - BENCH PASS
+   * - R27, stale pass flag
+     - ``rotator_bank``: ``root_reset`` and ``search_done`` clear every
+       entry's passed flag, metric and timing
+     - run ``stale_entry``: ``search record mismatch: got search modem 160
+       det 1 h 1 fine 32 ..., expected ... det 0``, then eight unexpected
+       tap beats, BENCH FAIL (11 errors)
+     - BENCH PASS
+   * - R28, APB write after a short ``rst_n``
+     - ``apb_regs``: the quarter side takes no request after its reset until
+       the ``pclk`` side's ``dsp_reset_seen`` flag arrives through a new
+       two-flop synchronizer
+     - run ``apb_short_reset``: ``rst_n from 2.7 to 7.6 ns into a THRESHOLD
+       write: pslverr 1, then THRESHOLD reads 0x00002222 (expected pslverr
+       1, 0x0000ff00)``, BENCH FAIL (146 errors); APB unit testbench 665 of
+       13,891 checks failed
+     - BENCH PASS; unit testbench 13,891 passed
+   * - R29, ``rst_n`` into the macro pins
+     - ``clock_reset``: root register ``macro_block``, set on the stop edge
+       and released on the first root edge after the start, gates the
+       enables of the slot tables, estimate banks and result tables in place
+       of ``!quarter_reset``
+     - own check ``reset_paths``: 8 pins of ``u_result0`` and ``u_result1``
+       (enable, write, address, data) reached from
+       ``u_clock_reset.u_quarter_sync.stage``
+     - ``reset_paths: 1 passed, 0 failed`` (750 end pins)
+   * - R30, ``rst_n`` into the divider D inputs
+     - ``clock_reset``: ``u_arm_sync`` keeps one asynchronous stage and a
+       plain ``clk_root`` flop ``arm_reset`` follows it, so ``run_next`` and
+       ``running`` change on root edges only; the half and quarter reset
+       synchronizers take ``rst_n && !arm_reset``
+     - own check ``reset_paths``: both divider D inputs reached from
+       ``u_clock_reset.u_arm_sync.stage``
+     - ``reset_paths`` passes; ``divider_edges: 12 passed, 0 failed`` with
+       the start cycles of every release equal to e7ccf7d's
+
+The three runs were written from the specification by an engineer who did
+not write the RTL, before the RTL mends existed. They are extra bench runs,
+since the bench of design.json holds its twelve runs, the most allowed. The
+failing column is ``signoff run signoff/arabis_rng.toml -j 4 --only
+lock,design,bench,coverage`` with ``rtl/`` taken from e7ccf7d and the rest
+of the tree at 05c82fe: the coverage check failed on the extra run
+``map_start_search`` (``SIGNOFF FAIL ... failed: coverage``), and the three
+run logs end in BENCH FAIL. On d809368 the same command passed (lines
+97.5%, branches 97.0% by the design's own bench alone) with all eight extra
+runs at BENCH PASS. ``reset_paths`` was written for this revision and seen to
+fail on e7ccf7d's RTL and on ``tests/cases/async_result_enable.patch``
+(``make check-faults``).
+
+The divider stop now lands on a root edge, so the dividers may make one
+last edge on the first root edge after ``rst_n`` falls, which version 1.0
+did not. ``divider_edges`` and the clock generator's unit testbench judge
+that last edge like a running one (on a root edge and on the FFT's edge),
+and the specification states it.
+
+Mutants on d809368: all 28 of 30 and control 18 of 20 caught, survivors in
+runs/bench_mutants.rst.
+
+Found and not mended
+====================
+
+- With ``pclk`` far below its 100 MHz (25 MHz in a scratch stress of the
+  APB unit), two short ``rst_n`` pulses closer than about four ``pclk``
+  periods still let a write act after it ended with ``apb_pslverr`` (79 of
+  5,811 trials): the quarter side can clear its wait on a flag left from the
+  first pulse. At 100 MHz, 3,000 such pairs gave none. A round trip started
+  by the quarter side would close it.
+- If repeat 0 of a stored probe loses a block to a lower-index slot, later
+  repeats add to whatever that estimate word held. The specification now
+  leaves such estimates undefined (Matching).
+- The unit testbenches have no make rule (``unit-tests`` has no recipe),
+  and the APB and ingress unit testbenches did not compile against
+  revision 1.1's ports until this revision. They were run by hand with
+  Icarus and Verilator.
+- The arm flop ``arm_reset`` resolves the asynchronous assertion of
+  ``rst_n`` in one flop, with about 600 ps before the divider D inputs.
+
+Run r12-1: the layout
+=====================
+
+``make final THREADS=8`` at d809368 in this checkout, with ``build/`` an empty
+cache folder, from synthesis. Figures at the slow corner unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - synthesis
+     - 19,050.8 um2 of cells (``Chip area for module '\arabis_rng'``)
+   * - global placement (revision 1.1's sources, commit e7ccf7d, THREADS=4)
+     - +23.8 ps setup, 20,213 um2, 54%
+   * - clock trees (``6_cts``)
+     - +13.0 ps setup, +24.4 ps hold, 21,257 um2, 56%
+   * - global route with repair (``7_groute``), ``func`` at SS and FF
+     - +9.7 ps setup at SS, +10.1 ps hold at FF, 21,277 um2
+   * - detailed route, iteration 0
+     - 26,645 violations (version 1.0's rel-1: 26,905)
