@@ -117,8 +117,8 @@ cache folder, from synthesis. Figures at the slow corner unless named.
      - Figure
    * - synthesis
      - 19,050.8 um2 of cells (``Chip area for module '\arabis_rng'``)
-   * - global placement (revision 1.1's sources, commit e7ccf7d, THREADS=4)
-     - +23.8 ps setup, 20,213 um2, 54%
+   * - placement (``4_place``, after repair)
+     - +12.7 ps setup, -10.5 ps hold before the trees, 20,255 um2, 53%
    * - clock trees (``6_cts``)
      - +13.0 ps setup, +24.4 ps hold, 21,257 um2, 56%
    * - global route with repair (``7_groute``), ``func`` at SS and FF
