@@ -43,7 +43,46 @@ set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
 if {!$shift} { unset_case_analysis [get_ports {scan_en scan_in*}] }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {!$shift} { set_case_analysis 0 [get_ports {scan_en scan_in*}] }
-set needed [expr {$hold_slack < $eco_hold_margin || ($slow && !$shift && ($setup_slack < 0 || $electrical > 0))}]
+
+# Registers far out on an upper tree net
+# The tree builder can hang a register on a net one level above the leaves,
+# far from that net's driver. In run r12-1 search_record_taken_reg sat 76 um
+# from its driver and read 68 ps of clock slew at TT, against 60 ps. Such a
+# register moves to the leaf net of its tree whose driver is nearest, and
+# both nets are routed again. Registers that the tree stage hangs on upper
+# nets itself stand within a few microns of the driver.
+set far_limit_um 40.0
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} { dict lappend leaves $tree $inst }
+}
+set far_sinks {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_\d+_\d+__f_(.+)$} [$inst getName] -> tree] || ![dict exists $leaves $tree]} continue
+  lassign [$inst getLocation] driver_x driver_y
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[[$sink getMaster] isBlock] || [regexp {^(BUF|INV|CKINV|HB)} [[$sink getMaster] getName]]} continue
+    lassign [$sink getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit_um * $dbu} continue
+    set nearest ""
+    foreach leaf [dict get $leaves $tree] {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    lappend far_sinks $iterm [[$nearest findITerm Y] getNet]
+    puts [format "ECO: %s moves from %s to %s, %.1f um away" [$sink getName] [[$iterm getNet] getName] \
+      [[[$nearest findITerm Y] getNet] getName] [expr {double($nearest_distance) / $dbu}]]
+  }
+}
+
+set needed [expr {[llength $far_sinks] || $hold_slack < $eco_hold_margin || ($slow && !$shift && ($setup_slack < 0 || $electrical > 0))}]
 puts [format "ECO: hold %.1f ps, setup %.1f ps, %d slew and capacitance misses" $hold_slack $setup_slack $electrical]
 
 # Edits
@@ -60,6 +99,16 @@ if {$needed} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers 0.25
   global_route -start_incremental
+  set touched 0
+  foreach {iterm leaf_net} $far_sinks {
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    foreach net [list $old_net $leaf_net] {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    incr touched
+  }
   source flow/$design/eco.tcl
   detailed_placement
   global_connect
@@ -68,7 +117,6 @@ if {$needed} {
   # congestion (GRT-0116) after some guides did not restore from the
   # database, so congestion does not stop the round.
   global_route -end_incremental -allow_congestion
-  set touched 0
   foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue

@@ -118,7 +118,7 @@ reason = "The pclk side's flag that it has seen the DSP reset with no request up
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "quarter_reset_reg", "u_clock_reset.arm_reset_reg"]
+from = ["rst_n", "quarter_reset_reg"]
 reason = "rst_n asserts at once and releases through the reset synchronizers of each domain; the clk_quarter reset reaches the APB side only through its own catch synchronizer."
 
 [[crossing]]
