@@ -463,9 +463,12 @@ met by ``rst_n``, which now changes nothing when it ends with
 ``apb_pslverr``. It cannot tell revision 1.2 from 1.1 by ``ID``.
 
 The revision is laid out anew from synthesis with version 1.0's floorplan,
-pin, power grid and clock scripts and the same ports and macros, so its
-outline, pins, macro places and power grid come from the same scripts and
-inputs as version 1.0's. No run has compared the two databases. The cell
-placement, the clock trees, the netlist, the SPEF, the Liberty models and
-the GDS are new. ``make handoff`` writes its hand-off set into
+pin, power grid and clock scripts and the same ports and macros. The
+floorplan sizes the core from the synthesized cell area, which the mends
+and the counter clear changed, so the die is one row smaller than version
+1.0's: 279.72 x 139.86 um (39,122 um2) against 280.26 x 140.13 um, with the
+pins and macros placed by the same rules on that outline (run r12-1). The
+cell placement, the clock trees, the netlist, the SPEF, the Liberty models
+and the GDS are new, and the chip must take the revision's own abstract
+LEF. ``make handoff`` writes its hand-off set into
 ``build/arabis_rng/handoff`` as for version 1.0.
