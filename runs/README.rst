@@ -297,3 +297,15 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - stopped; no verdict
      - eco_1_1.rst
+   * - r12-1
+     - d809368 (revision 1.2: revision 1.1's sources with the mends of R26 to R30), ``make final THREADS=8`` from an empty build folder; ``make signoff SIGNOFF_ARGS=--record`` at aa54be4
+     - 10_final and sign-off: ``SIGNOFF FAIL``, 26 passed, failed crossings (``reset/rst_n``, an entry naming ``arm_reset_reg``, and the arm synchronizer's first stage feeding ``started``) and clocks (one clock pin at 68.4 ps at TT, ``search_record_taken_reg``); every own check passed
+     - 106,255 (synthesis), 114,259 placed other than fill, tap and decap
+     - 14,619 cells; die 39,122 (53% at global placement)
+     - +25.2 (``func``), +12.7 at placement, +9.7 at global route
+     - 0.0
+     - +4.7 (``shift`` at SS), +8.4 (``func`` at FF)
+     - none
+     - 0 after detailed routing (26,645 at iteration 0, 40.7 minutes, 35.8 GB peak) and after the ECO route (48 open nets; 321, 89, 3, 0)
+     - revision_1_2.rst
+

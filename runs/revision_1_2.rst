@@ -125,3 +125,58 @@ cache folder, from synthesis. Figures at the slow corner unless named.
      - +9.7 ps setup at SS, +10.1 ps hold at FF, 21,277 um2
    * - detailed route, iteration 0
      - 26,645 violations (version 1.0's rel-1: 26,905)
+   * - detailed route
+     - 0 violations after iteration 5, 40.7 minutes, peak 35.8 GB, 497,987 um
+   * - ECO rounds and route (``9_eco``)
+     - +25.2 ps setup, 4 buffers; 48 open nets routed (321, 89, 3, 0)
+
+The whole flow took 1 hour 44 minutes, 22:31 to 00:15, at eight threads.
+
+Sign-off of r12-1
+-----------------
+
+``make signoff SIGNOFF_ARGS=--record`` at aa54be4 (no stage rebuilt, since
+no flow input had changed since d809368):
+
+::
+
+    FAIL  crossings    7 of 8 items passed, 418 s
+            fail reset/rst_n: u_clock_reset.arm_reset_reg: matches no crossing that an earlier entry has not taken
+    FAIL  clocks       14 of 16 items passed, 1231 s
+            fail slew/func/TT: 68.381 ps (at most 60), search_record_taken_reg/CLK; 1 of 11911 pins over
+    SIGNOFF FAIL arabis_rng (not signed off): 26 passed; failed: crossings, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: setup +25.2 ps in ``func`` at SS, hold +4.7 ps
+(``shift`` at SS) and +8.4 ps (``func`` at FF), recovery +440 ps and removal
++25 ps at FF on the new path from ``arm_reset_reg`` to the divided reset
+synchronizers, static IR drop 1.23% (8.60 mV), 53.4 mW on the workload run,
+routing, DRC (79 of 392 windows) and LVS clean, gate-level simulation 24 of
+24, ``rtl`` with 10,939 of 11,986 registers proved and 64 random runs
+without a difference. Every own check passed: ``divider_edges`` 12 of 12,
+``reset_xcheck`` 15 of 15, ``reset_paths``, ``clock_report`` 40 of 40,
+``slvt_share`` (13.3% of 272,060 cells), ``utilization`` (52.8%) and
+``scan_shift`` 16 of 16.
+
+The crossings entry named ``arm_reset_reg``, the plain ``clk_root`` flop
+behind the arm synchronizer, which is no crossing; the entry lost the name
+(1b239e2). A run of that check alone then showed the real fault:
+
+::
+
+    fail reset/rst_n: rst_n to u_clock_reset.arm_async_reset_reg: stage 1 of 2 (u_clock_reset.arm_async_reset_reg)
+         must feed one flip-flop of its own clock and nothing else, and feeds phase[0]_reg, phase[1]_reg, qphase_out_reg and 4 more
+
+The first stage feeds ``started`` (``running && !arm_reset &&
+!arm_async_reset``), which holds ``qphase_out`` low from the first root edge
+after ``rst_n`` falls, because the dividers can make their last edge there.
+At the release ``running`` is low and masks the stage, so no metastable value
+reaches those registers, but the structure breaks the check's rule. A
+mend needs the stop one root edge later so that ``qphase_out`` can follow
+synchronous signals alone. It has not been laid out.
+
+The clock pin was a register that the tree builder hung on an upper net of
+the quarter tree, ``clknet_5_29__leaf_quarter_clk``, 76 um from its driver
+(``clkbuf_5_29__f_quarter_clk`` at (102.1, 77.5) um, the register at
+(169.0, 86.4) um). Every other register on an upper net sits within 5 um of
+its driver. The ECO rounds now move such a register to its tree's nearest
+leaf net (1b239e2).
