@@ -308,4 +308,15 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 after detailed routing (26,645 at iteration 0, 40.7 minutes, 35.8 GB peak) and after the ECO route (48 open nets; 321, 89, 3, 0)
      - revision_1_2.rst
+   * - r12-2
+     - 1b239e2 (``flow/eco.tcl`` moves a register far out on an upper tree net), ``make final THREADS=8`` from r12-1's routed database; ``make signoff SIGNOFF_ARGS=--record`` at 1bb5450
+     - 10_final and sign-off: ``SIGNOFF FAIL``, 27 passed, failed crossings (the arm synchronizer's first stage feeding ``started``); clock slew 32.2 ps; every own check passed
+     - 114,259 placed other than fill, tap and decap
+     - 14,619 cells; die 39,122
+     - +25.2 (``func``)
+     - 0.0
+     - +4.6 (``shift`` at SS), +8.4 (``func`` at FF)
+     - none
+     - 0 after the ECO route (49 open nets; 335 at iteration 0)
+     - revision_1_2.rst
 

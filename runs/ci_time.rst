@@ -241,3 +241,15 @@ revision 1.1's patched sources (``make bench-1-1``, 89 s). Step times:
 placement 1,223 s, early run 172 s, floorplan targets 10 s, function checks
 and mutants 380 s, revision 1.1's function checks 89 s, divider edges and
 four-state reset 1 s. The flow lane is the whole of the time, as before.
+
+CI at aa54be4
+=============
+
+``.ci/run`` with an empty HOME on a fresh clone at commit aa54be4
+(THREADS=4, SIGNOFF_JOBS=4), beside revision 1.2's sign-off run at eight
+jobs, printed ``7 passed, 0 failed`` in 1,048 s (17.5 minutes). The steps
+are now the function checks with coverage and mutants, whose extra bench
+holds the counter-clear runs and the three fault runs (682 s), placement
+(880 s), the early run (168 s), the floorplan targets (9 s), and the
+divider-edge, four-state reset and ``reset_paths`` checks (4 s together).
+Revision 1.1's own function step is gone with its rules.

@@ -180,3 +180,57 @@ the quarter tree, ``clknet_5_29__leaf_quarter_clk``, 76 um from its driver
 (169.0, 86.4) um). Every other register on an upper net sits within 5 um of
 its driver. The ECO rounds now move such a register to its tree's nearest
 leaf net (1b239e2).
+
+Run r12-2: the ECO stage again
+==============================
+
+At 1b239e2 ``make final THREADS=8`` in the same build folder ran the ECO
+stage and the final stage again from r12-1's routed database, 00:54 to
+01:31, since ``flow/eco.tcl`` had changed. The first round moved the
+register:
+
+::
+
+    ECO: search_record_taken_reg moves from clknet_5_29__leaf_quarter_clk to clknet_leaf_260_quarter_clk, 46.5 um away
+
+The ECO route then had 49 open nets and ended with no violation (335 at
+iteration 0). ``make signoff SIGNOFF_ARGS=--record`` at 1bb5450 rebuilt no
+stage and gave:
+
+::
+
+    PASS  clocks       16 of 16 items passed
+    FAIL  crossings    7 of 8 items passed, 408 s
+            fail reset/rst_n: rst_n to u_clock_reset.arm_async_reset_reg: stage 1 of 2 (u_clock_reset.arm_async_reset_reg) must feed one flip-flop of its own clock and nothing else, ...
+    SIGNOFF FAIL arabis_rng (not signed off): 27 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed (``scan_shift`` 16 of 16 over 11,883 scan flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r12-1
+     - r12-2
+   * - Worst clock pin slew at TT
+     - 68.4 ps (1 pin over 60)
+     - 32.2 ps
+   * - Quarter tree latest sink at SS
+     - 363.7 ps
+     - 345.5 ps
+   * - Quarter tree skew at SS
+     - 45.2 ps
+     - 26.2 ps
+   * - Setup, ``func`` at SS
+     - +25.2 ps
+     - +25.2 ps
+   * - Hold, worst
+     - +4.7 ps
+     - +4.6 ps
+   * - Wire
+     - 497,943 um
+     - 497,914 um
+
+The moved register was the quarter tree's latest sink. ``runs/signoff.csv``
+holds r12-2's figures. Not run on r12-2: ``make handoff`` and the
+timing report of each mode and corner in a session of its own.
