@@ -41,14 +41,20 @@ module clock_reset (
     .reset   (arm_async_reset)
   );
 
-  // The dividers and running see rst_n only through this plain flop, so their
-  // inputs change on root edges alone. They stop on the second root edge
-  // after rst_n falls and are armed two root edges after it rises.
+  // The generator sees rst_n only through this plain flop, so the divider
+  // inputs change on root edges alone. running drops one edge after arm_reset
+  // rises, so running dividers make their last edge on the second root edge
+  // after rst_n falls and stop on the third. qphase_out, registered on the
+  // first, still matches that last edge. A new start waits for arm_reset to
+  // fall, two root edges after rst_n rises.
   always_ff @(posedge clk_root) begin
     arm_reset <= arm_async_reset;
   end
 
-  assign run_next = !arm_reset && (running || qphase_in);
+  // A pulse that meets no root edge holds arm_reset for one cycle only. If
+  // qphase_in is high on the third edge the dividers are low already and
+  // start again at once, in step with the FFT.
+  assign run_next = running || (qphase_in && !arm_reset);
 
   // Root-domain start
   // Only the generator flops on the early tap sample qphase_in. The root
@@ -57,16 +63,10 @@ module clock_reset (
   // within its budget.
   logic started;
 
-  // The asynchronous term holds qphase_out low from the first root edge after
-  // rst_n falls, because the dividers make their last edge there.
-  assign started = running && !arm_reset && !arm_async_reset;
+  assign started = running && !arm_reset;
 
   always_ff @(posedge clk_root) begin
-    if (arm_reset) begin
-      running <= 1'b0;
-    end else if (qphase_in) begin
-      running <= 1'b1;
-    end
+    running <= run_next && !arm_reset;
   end
 
   // The divider outputs are the clocks themselves, so no decode can glitch.
@@ -172,11 +172,13 @@ module clock_reset (
 
   // SRAM enable block
   // The divided clocks restart under reset with stale requests in their
-  // registers, so every SRAM enable is held off from the stop edge until the
-  // first root edge after the start, when those registers have taken their
-  // reset. Both changes fall on root edges where neither divided clock rises.
+  // registers, so every SRAM enable is held off from the stop until the first
+  // root edge after the start, when those registers have taken their reset.
+  // The block is set on the second root edge after rst_n falls when the phase
+  // shows no divided edge there, or else on the stop edge one later, and it is
+  // released one edge after the start. None of these edges is a divided edge.
   always_ff @(posedge root_clk) begin
-    if (arm_reset) begin
+    if ((arm_reset || !running) && !phase[0]) begin
       macro_block <= 1'b1;
     end else if (running && phase == 2'd0) begin
       macro_block <= 1'b0;
@@ -184,13 +186,24 @@ module clock_reset (
   end
 
   // Divided and APB resets
-  // The dividers can make their last edge after a short rst_n pulse has
+  // The dividers can make their last edges after a short rst_n pulse has
   // ended, which would advance these synchronizers. arm_reset sets them again
   // and releases them while the dividers are stopped, so they count three
-  // edges from the start.
+  // edges from the start. After a pulse that meets no root edge arm_reset
+  // falls on the second root edge, so arm_hold keeps them set one edge longer
+  // when the phase shows a divided edge there.
+  logic arm_hold;
   logic divided_reset_n;
 
-  assign divided_reset_n = rst_n && !arm_reset;
+  // arm_hold rises on the edge where arm_reset falls, so the gate below can
+  // pass a short release there. Both flops sit on the generator tap, and the
+  // divided edge reaches the synchronizers about a tree insertion later, so no
+  // edge can be taken during that release.
+  always_ff @(posedge clk_root) begin
+    arm_hold <= arm_reset && phase[0];
+  end
+
+  assign divided_reset_n = rst_n && !arm_reset && !arm_hold;
 
   reset_sync #(
     .STAGES (3)

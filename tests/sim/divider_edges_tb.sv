@@ -71,16 +71,17 @@ module divider_edges_tb;
   string origin = "power-up";
 
   // Each rising edge is checked one step later, once every update of its time
-  // step has settled. The dividers make one last edge on the first root edge
-  // after rst_n falls, and that edge is judged like a running one.
-  int   edges_since_fall = 2;
+  // step has settled. Running dividers make their last edges on the first and
+  // second root edges after rst_n falls, and those are judged like running
+  // ones. The third is the stop edge.
+  int   edges_since_fall = 4;
 
   always @(negedge rst_n) begin
     edges_since_fall = 0;
   end
 
   always @(posedge clk_root) begin
-    if (edges_since_fall < 2) edges_since_fall++;
+    if (edges_since_fall < 4) edges_since_fall++;
   end
 
   time quarter_edge_time;
@@ -92,7 +93,7 @@ module divider_edges_tb;
     quarter_edge_time = $time;
     quarter_time = $time;
     #1;
-    if (edges_since_fall == 1) begin
+    if (edges_since_fall == 1 || edges_since_fall == 2) begin
       if (root_rise_time != quarter_edge_time) off_root++;
       if (fft_quarter_time != quarter_edge_time) off_fft++;
     end else if (!rst_n) begin
@@ -110,7 +111,7 @@ module divider_edges_tb;
   always @(posedge half_clk) begin
     half_edge_time = $time;
     #1;
-    if (edges_since_fall == 1) begin
+    if (edges_since_fall == 1 || edges_since_fall == 2) begin
       if (root_rise_time != half_edge_time) off_root++;
       if (fft_half_time != half_edge_time) off_fft++;
     end else if (!rst_n) begin
@@ -125,11 +126,10 @@ module divider_edges_tb;
   // qphase_out is sampled in the middle of each root cycle. It must be high
   // exactly in the cycles that end with a quarter rising edge while the
   // dividers run, so the cycle that ends with the start edge has it low. The
-  // cycle in which rst_n asserts is not judged, because its quarter edge is
-  // cancelled after qphase_out was registered.
+  // last edges after rst_n falls count as running ones, and the dividers are
+  // taken as stopped from the stop edge.
   logic qphase_sample = 1'b0;
   bit   dividers_running = 1'b0;
-  bit   reset_in_cycle = 1'b0;
   bit   quarter_now;
 
   always @(posedge clk_root) begin
@@ -137,24 +137,19 @@ module divider_edges_tb;
     cycle_sample = qphase_sample;
     #1;
     quarter_now = quarter_time == root_edge_time;
+    if (edges_since_fall == 3) dividers_running = 1'b0;
     if (checking) begin
       // Icarus gets $isunknown wrong on a concatenation, so the reduction is used.
       if ((^{half_clk, quarter_clk, qphase_out}) === 1'bx) unknown++;
-      if (!reset_in_cycle && (quarter_now && dividers_running) != (cycle_sample === 1'b1)) begin
+      if ((quarter_now && dividers_running) != (cycle_sample === 1'b1)) begin
         qphase_errors++;
       end
     end
-    if (quarter_now && rst_n && edges_since_fall != 1) dividers_running = 1'b1;
-    reset_in_cycle = 1'b0;
+    if (quarter_now && rst_n && edges_since_fall >= 3) dividers_running = 1'b1;
   end
 
   always @(negedge clk_root) begin
     qphase_sample = qphase_out;
-  end
-
-  always @(negedge rst_n) begin
-    dividers_running = 1'b0;
-    reset_in_cycle = 1'b1;
   end
 
   // Window report
@@ -205,8 +200,11 @@ module divider_edges_tb;
     release_reset();
   endtask
 
+  // rst_n is low from time 0 without a falling edge, so the arm synchronizer
+  // sets on the first root edge and the dividers are known from the stop edge
+  // three edges later.
   initial begin
-    repeat (3) @(posedge clk_root);
+    repeat (4) @(posedge clk_root);
     checking = 1'b1;
 
     // From power-up, and after a long reset, at every offset

@@ -62,7 +62,11 @@ module clock_reset_tb;
   assign qphase_in = fft_count == 2'd3;
 
   // Divided edges fall on root edges and on the FFT's own edges
+  time half_edge_time = -1;
+  time quarter_edge_time = -1;
+
   always @(posedge half_clk) begin
+    half_edge_time = $time;
     if (!scan_mode) begin
       check($time == root_edge_time, "half_clk rises off a root edge");
       check($time == fft_half_time, "half_clk rises off the FFT half edge");
@@ -70,6 +74,7 @@ module clock_reset_tb;
   end
 
   always @(posedge quarter_clk) begin
+    quarter_edge_time = $time;
     if (!scan_mode) begin
       check($time == root_edge_time, "quarter_clk rises off a root edge");
       check($time == fft_quarter_time, "quarter_clk rises off the FFT quarter edge");
@@ -88,11 +93,13 @@ module clock_reset_tb;
   end
 
   // Reference model of the start sequence
-  // The dividers make one last edge on the first root edge after rst_n falls
-  // and are stopped from the second.
+  // Running dividers make their last edges on the first and second root edges
+  // after rst_n falls and are stopped from the third, unless that edge starts
+  // them again.
   bit reset_seen = 1'b0;
   bit started = 1'b0;
   bit stopping = 1'b0;
+  int last_edges = 0;
   int released_edges = 0;
   int since_start = 0;
   int starts = 0;
@@ -104,13 +111,17 @@ module clock_reset_tb;
 
   always @(posedge clk_root) begin
     if (!scan_mode) begin
-      stopping = reset_seen && started;
       if (reset_seen) begin
+        if (started) begin
+          last_edges = 2;
+        end
         released_edges = 0;
         started = 1'b0;
       end
+      stopping = last_edges > 0;
       if (stopping) begin
         since_start++;
+        last_edges--;
       end
       reset_seen = !rst_n;
       if (rst_n) begin
@@ -130,13 +141,17 @@ module clock_reset_tb;
       #100;
       if (!reset_seen) begin
         if (stopping) begin
-          check(half_clk == (since_start % 2 == 0), "half_clk level on the last edge");
-          check(quarter_clk == (since_start % 4 < 2), "quarter_clk level on the last edge");
+          check(half_clk == (since_start % 2 == 0), "half_clk level on a last edge");
+          check(quarter_clk == (since_start % 4 < 2), "quarter_clk level on a last edge");
         end else if (!started) begin
           check(!half_clk && !quarter_clk, "divider running before start");
           check(macro_block, "SRAM enables not blocked while stopped");
         end
-        if (!started) begin
+        if (stopping && last_edges == 1) begin
+          check(phase == 2'(since_start % 4), "phase count on the first edge after rst_n");
+          check(qphase_out == (since_start % 4 == 3), "qphase_out strobe before the last edge");
+          check(!macro_block, "SRAM enables blocked on the first edge after rst_n");
+        end else if (!started) begin
           check(phase == 2'd0, "phase not resting at 0");
           check(!qphase_out, "qphase_out high while stopped");
           check(root_reset && half_reset && quarter_reset, "DSP reset released before start");
@@ -157,6 +172,18 @@ module clock_reset_tb;
           end
         end
       end
+    end
+  end
+
+  // SRAM enable block changes only on root edges without a divided edge
+  logic macro_block_before;
+
+  always @(posedge clk_root) begin
+    macro_block_before = macro_block;
+    #200;
+    if (!scan_mode && macro_block !== macro_block_before) begin
+      check(half_edge_time != root_edge_time && quarter_edge_time != root_edge_time,
+            "macro_block changes on a divided edge");
     end
   end
 
