@@ -319,8 +319,8 @@ named by their ``+test=`` argument.
        written.
      - high
      - A root register blocks the enables of all twelve macros from the
-       root edge on which the dividers stop until the first root edge after
-       they start, neither of them a divided rising edge.
+       second or third root edge after ``rst_n`` falls until the first root
+       edge after the dividers start, never on a divided rising edge.
      - ``reset_paths`` own check, ``divider_edges``
    * - R30
      - The dividers' D inputs took the asynchronously set arm reset, so
@@ -328,6 +328,8 @@ named by their ``+test=`` argument.
        pulse or a late edge down both divided trees.
      - high
      - The generator sees ``rst_n`` through one plain ``clk_root`` flop after
-       its asynchronous stage, so the dividers stop on a root edge. Start-up
-       cycle counts are unchanged.
+       its asynchronous stage, and its ``running`` flop carries running
+       dividers one root edge further, so they stop on a root edge and
+       ``qphase_out`` follows synchronous signals alone. Start-up cycle
+       counts are unchanged.
      - ``reset_paths`` own check, ``divider_edges``

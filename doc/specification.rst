@@ -772,11 +772,13 @@ synchronous reset, so that every one of them can be a scan flop.
 1. ``rst_n`` falls. The root, half and quarter resets assert, and
    ``rec_valid`` and ``tap_valid`` go low, at once, without waiting for a
    clock. The clock generator sees ``rst_n`` only through a plain
-   ``clk_root`` flop, so the dividers make their last edge on the first root
-   edge after ``rst_n`` falls (the second, when ``rst_n`` falls inside that
-   edge's sampling window) and hold ``clk_half`` and ``clk_quarter`` low from
-   the next root edge until the start. ``qphase_out`` is low from the first
-   root edge. The ``pclk`` side sees the reset through a two-flop
+   ``clk_root`` flop, so running dividers make their last rising edge at the
+   latest on the second root edge after ``rst_n`` falls and hold
+   ``clk_half`` and ``clk_quarter`` low from the third until the start, all
+   one edge later when ``rst_n`` falls inside the first edge's sampling
+   window. ``qphase_out`` is low from the second root edge. After a pulse
+   that meets no root edge, the dividers run on from the third edge if
+   ``qphase_in`` is high there, in step with the FFT. The ``pclk`` side sees the reset through a two-flop
    synchronizer, so ``DSP_STATUS`` reads 1 and DSP accesses are refused from
    the second ``pclk`` rising edge after ``rst_n`` falls (the third, when
    ``rst_n`` falls just ahead of a ``pclk`` edge).
@@ -821,9 +823,10 @@ What each reset clears
 
 The SRAM macros keep their contents because no pin of theirs changes near
 one of their clock edges while the reset asserts. A root register blocks
-every macro enable from the root edge on which the dividers stop until the
-first root edge after they start. Neither edge is a divided rising edge, and
-the last divided edge before the stop still sees the enables of the cycle
+every macro enable from the second root edge after ``rst_n`` falls, or the
+third when a divided clock rises on the second, until the first root edge
+after the dividers start. None of these edges is a divided rising edge, and
+the last divided edges before the stop still see the enables of the cycles
 before, so a write in progress either completes whole or does not start, and
 a request held in a register across the reset never reaches a macro.
 

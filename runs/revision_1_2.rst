@@ -234,3 +234,32 @@ Every own check passed (``scan_shift`` 16 of 16 over 11,883 scan flops).
 The moved register was the quarter tree's latest sink. ``runs/signoff.csv``
 holds r12-2's figures. Not run on r12-2: ``make handoff`` and the
 timing report of each mode and corner in a session of its own.
+
+The arm synchronizer mend (8f97ef3)
+===================================
+
+The crossings miss needs the divider stop one root edge later, so that
+``qphase_out`` can follow synchronous signals alone. A second plain flop
+(``arm_reset && arm_stop``) was tried first and broke on a pulse that meets
+no root edge: ``arm_reset`` is then high for one cycle only, the product is
+never true, and the dividers never stopped while ``phase`` dropped. The
+mend instead lets the ``running`` flop carry running dividers one edge
+further (``run_next = running || (qphase_in && !arm_reset)``, ``running <=
+run_next && !arm_reset``), drops the asynchronous term from ``started``, sets
+``macro_block`` on the second root edge when no divided clock rises there
+and on the third otherwise, and adds ``arm_hold`` so that the divided
+synchronizers stay set through a last divided edge after such a pulse.
+
+On the merged sources: ``signoff run ... --only lock,design,bench,coverage``
+passed (bench 17 of 17 items, coverage 3 of 3 with the eight extra runs),
+``divider_edges: 12 passed, 0 failed`` with the start
+counts of every release unchanged, ``reset_xcheck: 15 passed, 0 failed``,
+``reset_paths: 1 passed, 0 failed``, ``faults: 15 passed, 0 failed`` (the
+free-start patch was written again against the new ``run_next`` line),
+and the clock generator's unit testbench 9,509 checks passed with a new
+monitor that ``macro_block`` never changes on a divided edge (it fails 16
+times with the phase term removed). The divider-edge testbench now judges
+``qphase_out`` in every cycle, including the one in which ``rst_n`` falls,
+and starts checking on the fourth root edge after power-up instead of the
+third, since the stop comes one edge later. Not run on it: layout, the
+crossings check and any timing.

@@ -34,9 +34,11 @@ floorplan, pins, power grid and clock scripts as version 1.0.
 in `SIGNOFF FAIL arabis_rng (not signed off): 27 passed; failed:
 crossings`, and every own check passed. The one failed item is the arm
 synchronizer of the clock generator: its first stage, which the mend of
-R30 introduced, also feeds `started`, where the check allows it one flop
-(signoff/pending, runs/revision_1_2.rst). A mend of that structure is the
-next work. Setup is +25.2 ps in `func` at SS, hold +4.6 ps, and routing,
+R30 introduced, also fed `started`, where the check allows it one flop
+(signoff/pending, runs/revision_1_2.rst). The sources mend that structure
+since commit 8f97ef3, which no layout or sign-off run has judged yet, so
+the figures below are those of r12-2 at 1b239e2, whose RTL differs from
+the sources only in `rtl/clock_reset.sv`. Setup is +25.2 ps in `func` at SS, hold +4.6 ps, and routing,
 DRC, LVS, IR drop and the clock targets are met.
 
 Version 1.0 (commit 2990cc0) is signed off and released; `make` at that
@@ -264,12 +266,18 @@ apply (typical-only SRAM views, the partial `rtl` proof, the plan's finer
 tree targets, the Liberty models of `func` only, the ECO route's step
 commands and the finish stage's two-corner summary):
 
-- The arm synchronizer's first stage (`u_clock_reset.arm_async_reset_reg`)
-  also feeds `started`, so that `qphase_out` is low from the first root
-  edge after `rst_n` falls, when the dividers make their last edge there.
-  The crossings check allows a first stage one flop. While `rst_n`
-  releases, `running` is low and masks the stage, but the structure breaks
-  the check's rule (signoff/pending).
+- In run r12-2 the arm synchronizer's first stage
+  (`u_clock_reset.arm_async_reset_reg`) also fed `started`, so that
+  `qphase_out` was low from the first root edge after `rst_n` falls, when
+  the dividers could make their last edge there. The crossings check allows
+  a first stage one flop (signoff/pending). Commit 8f97ef3 mends the
+  structure in the sources; no layout has been made of it (see below).
+- The mend of 8f97ef3 lets the reset gate of the divided synchronizers
+  (`rst_n && !arm_reset && !arm_hold`) pass a short release after a pulse
+  that meets no root edge, where `arm_reset` falls on the edge on which
+  `arm_hold` rises. Both flops sit on the generator tap and the divided
+  edges reach the synchronizers about a tree insertion later; recovery and
+  removal timing of that gate has not been read on a layout.
 - With `pclk` far below 100 MHz (25 MHz in a stress test of the APB unit),
   two short `rst_n` pulses closer than about four `pclk` periods can still
   let a write act after it ended with `apb_pslverr`. At 100 MHz none did
@@ -299,7 +307,14 @@ commit 2990cc0. `.ci/run`, with an empty HOME on a fresh clone at aa54be4
 Open:
 
 - Revision 1.2's sign-off: run r12-2 failed only `crossings` on the arm
-  synchronizer (signoff/pending). Its mend is the next work.
+  synchronizer (signoff/pending). The mend is in the sources since commit
+  8f97ef3: the generator's `running` flop carries running dividers one
+  root edge further, so they stop on the third root edge after `rst_n`
+  falls and `qphase_out` follows synchronous signals alone, with the same
+  start-up counts. It passes the bench with coverage, the divider-edge,
+  four-state reset and reset-path checks, `make check-faults` and the clock
+  generator's unit testbench. Next: lay it out and sign it off with
+  `make signoff`.
 - Revision 1.1 is not signed off (see its section); revision 1.2
   supersedes it.
 - The known limits of revision 1.2 listed above.
