@@ -169,3 +169,7 @@ The interface lets such a write land, so no allowed input tells the two
 apart. What the block guards against there is a register that went
 metastable at the last quarter edge before the stop, which RTL simulation
 does not show. The own check ``reset_paths`` covers the structure instead.
+
+The same command at 7afee1d, with the arm synchronizer mend in
+``rtl/clock_reset.sv``, drew the same four survivors and passed its bars
+(``PASS  mutants      2 of 2 items passed, 560 s``).
