@@ -15,8 +15,8 @@ The picture is the finished database of run r12-1, revision 1.2
 (runs/revision_1_2.rst): ingress on the west, the detector in the middle
 band between the two rows of estimate banks, the rotator lanes and tap unit
 east of them, and egress with the result tables on the east edge. The die
-is 280.26 x 140.13 um (39,273 um2) with a core of 275.94 x 137.97 um
-(38,071 um2), sized for a starting utilization of 53%.
+is 279.72 x 139.86 um (39,122 um2) with a core of 275.40 x 137.70 um
+(37,923 um2), sized for a starting utilization of 53%.
 
 ## Status
 
