@@ -49,6 +49,10 @@ scan-shift: $(B)/10_final.odb
 check-faults:
 	bash tests/faults/run_faults.sh
 
+# Unit testbenches, each in Icarus or Verilator
+unit-tests:
+	bash scripts/unit_tests.sh
+
 own-checks: divider-edges reset-xcheck reset-paths clock-report slvt utilization scan-shift
 
 # Continuous integration: function checks, the flow through global

@@ -54,6 +54,13 @@ patch -s -o - rtl/egress.sv tests/cases/async_result_enable.patch > "$out/rtl/eg
 expect pass "reset_paths" scripts/reset_paths.sh
 expect fail "reset_paths asynchronous result enable" env RTL_DIR=$out/rtl scripts/reset_paths.sh
 
+# Averaging that wraps where it must saturate
+mkdir -p "$out/unit_rtl"
+patch -s -o - rtl/estimate_store.sv tests/cases/store_wrap.patch > "$out/unit_rtl/estimate_store.sv" \
+  || { echo "FAIL store_wrap.patch does not apply"; failed=$((failed + 1)); }
+expect pass "unit_tests estimate_store_tb" env UNIT_DIR=$out/unit scripts/unit_tests.sh estimate_store_tb
+expect fail "unit_tests wrapping store" env UNIT_DIR=$out/unit RTL_DIR=$out/unit_rtl scripts/unit_tests.sh estimate_store_tb
+
 # A record valid that no reset reaches
 expect fail "reset_xcheck unreset valid" env RTL_DIR=tests/cases/unreset_valid scripts/reset_xcheck.sh
 

@@ -11,7 +11,7 @@ module arabis_rng_smoke_tb;
   localparam real AMPLITUDE = 8000.0;
 
   logic         clk_root = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic         scan_clk = 1'b0;
   logic         scan_mode = 1'b0;
   logic         scan_en = 1'b0;
@@ -33,7 +33,7 @@ module arabis_rng_smoke_tb;
   logic         tap_last;
   logic         tap_ready = 1'b1;
   logic         pclk = 1'b0;
-  logic         presetn = 1'b0;
+  logic         presetn = 1'b1;
   logic         apb_psel = 1'b0;
   logic         apb_penable = 1'b0;
   logic         apb_pwrite = 1'b0;
@@ -202,7 +202,12 @@ module arabis_rng_smoke_tb;
     int          guard;
 
     // Reset, then wait for the DSP domains
-    #20000;
+    // Both resets fall after time 0, because the reset synchronizers act on
+    // the falling edge and the divided clocks stop while rst_n is low.
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #19999;
     presetn = 1'b1;
     #7000;
     rst_n = 1'b1;

@@ -86,9 +86,6 @@ module ingress_tb;
   logic [3:0]        est_probe;
   logic [11:0]       est_address;
 
-  logic              busy_clear = 1'b0;
-  logic              full_clear = 1'b0;
-  logic              abort_clear = 1'b0;
   logic              macro_block = 1'b0;
 
   ingress dut (.*);
