@@ -57,6 +57,7 @@ simulation_lane() {
   step divider_edges make divider-edges
   step reset_xcheck make reset-xcheck
   step reset_paths make reset-paths
+  step unit_tests make unit-tests
 }
 
 flow_lane &
@@ -68,12 +69,12 @@ wait
 passed=0
 failed=0
 failures=""
-for name in function place early floorplan divider_edges reset_xcheck reset_paths; do
+for name in function place early floorplan divider_edges reset_xcheck reset_paths unit_tests; do
   read -r status seconds < "$logs/$name.status" 2>/dev/null || { status=1; seconds=0; }
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== $name: PASS, $seconds s"
-    grep -E '^(SIGNOFF |FLOORPLAN CHECK|[a-z_]+: [0-9]+ passed|Design area|cells LVT)' "$logs/$name.log" | tail -n 2 | sed 's/^/    /'
+    grep -E '^(SIGNOFF |FLOORPLAN CHECK|[a-z_ ]+: [0-9]+ passed|Design area|cells LVT)' "$logs/$name.log" | tail -n 2 | sed 's/^/    /'
   else
     failed=$((failed + 1))
     failures="$failures $name"
