@@ -37,7 +37,6 @@ set tech [ord::get_db_tech]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 
 # Flow settings
-result [expr {abs($start_utilization - $target_utilization) < 1e-6}] "setting start_utilization" $start_utilization
 result [expr {abs($aspect_ratio - $target_aspect) < 1e-6}] "setting aspect_ratio" $aspect_ratio
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 foreach name {signal_layers clock_layers} {

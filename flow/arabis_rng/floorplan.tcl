@@ -3,9 +3,9 @@
 set block [ord::get_db_block]
 
 # Outline
-# The core is sized from the netlist with its scan flops for the starting utilization,
-# cells and macros together, at 2:1 with the long side west to east. Its
-# height is a whole number of rows, so its width is a whole number of sites.
+# A core of core_rows rows at 2:1, with the long side west to east, so its
+# width is a whole number of sites. The starting utilization of cells with
+# their scan flops and macros is recorded for the floorplan check.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -18,8 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 set row_height 0.270
-set rows [expr {round(sqrt(($cell_area + $macro_area) / $start_utilization / $aspect_ratio) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
+set core_height [expr {$core_rows * $row_height}]
 set core_width [expr {$aspect_ratio * $core_height}]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y

@@ -54,7 +54,10 @@ set sdc_func constraints/func.sdc
 set sdc_shift constraints/shift.sdc
 
 # Floorplan
-set start_utilization 0.53
+# Every revision keeps version 1.0's outline (280.26 x 140.13 um), so the
+# block drops into the chip's floorplan unchanged. Sizing the core from each
+# new netlist let synthesis noise move the die across its area limit.
+set core_rows 511
 set aspect_ratio 2.0
 set core_margin_x 2.16
 set core_margin_y 1.08
