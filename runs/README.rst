@@ -319,4 +319,14 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 after the ECO route (49 open nets; 335 at iteration 0)
      - revision_1_2.rst
-
+   * - r12-3
+     - 8f97ef3's sources (arm synchronizer mend) to global routing in a scratch clone, detailed routing onwards with ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` at 66e0669
+     - 10_final and sign-off: ``SIGNOFF FAIL``, 26 passed, failed crossings (only the stale pending row) and goals (die 39,576 um2 over 39,300); every own check passed
+     - 109,184 (synthesis)
+     - 14,894 cells; die 39,576 (52.8% at global placement)
+     - +39.5 (``func``)
+     - 0.0
+     - +4.9 (``func`` at FF), +9.7 (``shift`` at SS)
+     - none
+     - 0 after detailed routing (27,385 at iteration 0, 51.9 minutes, 36.7 GB peak) and after the ECO route (10 open nets)
+     - revision_1_2.rst

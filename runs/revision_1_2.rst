@@ -263,3 +263,44 @@ times with the phase term removed). The divider-edge testbench now judges
 and starts checking on the fourth root edge after power-up instead of the
 third, since the stop comes one edge later. Not run on it: layout, the
 crossings check and any timing.
+
+Run r12-3: the arm synchronizer mend laid out
+=============================================
+
+The flow of 8f97ef3's sources ran to global routing in a scratch clone
+(01:35 to 02:10) and stopped there with the session. The clone's build
+folder then served this checkout's, since no flow input differs between
+the clone and 66e0669 (only documents do), and ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` at 66e0669 ran detailed routing onwards, 02:57 to
+05:20. Synthesis gave 19,337.5 um2 and 109,184 cells against r12-1's
+19,050.8 um2 and 106,267. The clock generator change itself is a handful of
+gates, and the rest is ABC mapping the whole flat netlist differently (617
+more NOR2x1, 638 more OAI21x1, 186 fewer AO22x1). The core, sized from the
+netlist at 53%, grew with it.
+
+Detailed routing had 27,385 violations at iteration 0 and none after 51.9
+minutes (peak 36.7 GB). The ECO stage moved one register 3.3 um to a leaf
+net, its route had 10 open nets and ended clean (114, 16, 1, 1, 0). Sign-off:
+
+::
+
+    FAIL  crossings    8 of 9 items passed, 274 s
+            fail pending/reset/rst_n: nothing fails under the pending row arabis_rng:crossings:reset/rst_n: remove the row
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 39576 (at most 39300)
+    SIGNOFF FAIL arabis_rng (not signed off): 26 passed; failed: crossings, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The crossings check found no fault, so the mend holds and the pending row
+went. Setup was +39.5 ps in ``func`` at SS, hold +4.9 ps (``func`` at FF,
+``macro_block_reg`` to an estimate bank's ``ce_in``), and the new reset paths
+were timed: recovery +153.6 ps at SS from ``arm_reset_reg`` to the quarter
+synchronizer, removal +56.2 ps at FF from ``arm_hold_reg`` to
+``half_reset_reg``. Clock slew at TT 35.0 ps, IR drop 1.21%, 53.7 mW, wire
+504,628 um. Every own check passed (SLVT 17.0%, utilization 52.8%, scan
+shift 16 of 16).
+
+The die of 39,576 um2 (281.34 x 140.67 um) broke the area limit. Since a
+revision of a placed block must keep its outline for the chip's floorplan
+anyway, the floorplan now keeps version 1.0's 511 rows (280.26 x 140.13 um,
+39,273 um2) instead of sizing the core from each netlist (6d2e882). With
+r12-3's netlist that starts at 53.5%.
