@@ -129,7 +129,7 @@ Outline and placement
    * - Core
      - 275.94 x 137.97 um at (2.16, 1.08) um, 511 rows of 0.27 um
    * - Utilization
-     - 53.1% at the floorplan, cells and macros together
+     - 53.5% at the floorplan, cells and macros together (53.1% in version 1.0)
    * - Macros
      - 12 SRAMs inside the core, each with a 2 um halo
 
@@ -142,7 +142,8 @@ pins. The
 140.13 um. (The pin shape of the earlier run trial-11 reached 0.25 um below
 the south edge.)
 
-The specification derives the outline from the frozen netlist.
+The specification derives the outline from version 1.0's frozen netlist,
+and later revisions keep it.
 
 
 Pins

@@ -891,9 +891,9 @@ a load of 2 fF.
 Floorplan
 =========
 
-The die is a rectangle at 2:1 with its long side west to east, sized from the
-frozen netlist for a starting utilization of 53%, standard cells and macros
-together.
+The die is a rectangle at 2:1 with its long side west to east. Version 1.0
+sized it from its frozen netlist for a starting utilization of 53%, standard
+cells and macros together, and every later revision keeps that outline.
 
 Size
 ----
@@ -1027,6 +1027,13 @@ between core and die:
 The limits carry a goal of at most 39,300 um2 of die. One more row would give
 280.80 x 140.40 um (39,424 um2), so the goal holds the outline of the frozen
 netlist at 511 rows.
+
+The floorplan stage takes the 511 rows as a setting (``core_rows``) rather
+than sizing the core from each netlist. A revision must keep its outline for
+the chip's floorplan, and synthesis of the same RTL with a small change can
+move by 1.5% of area: revision 1.2's netlist sized at 53% gave 513 rows and
+39,576 um2 of die (run r12-3). In the fixed outline that netlist starts at
+53.5%, inside the 53% +/- 2 of the floorplan targets.
 
 Placement
 ---------

@@ -97,10 +97,14 @@ Found and not mended
 - If repeat 0 of a stored probe loses a block to a lower-index slot, later
   repeats add to whatever that estimate word held. The specification now
   leaves such estimates undefined (Matching).
-- The unit testbenches have no make rule (``unit-tests`` has no recipe),
+- The unit testbenches had no make rule (``unit-tests`` had no recipe),
   and the APB and ingress unit testbenches did not compile against
-  revision 1.1's ports until this revision. They were run by hand with
-  Icarus and Verilator.
+  revision 1.1's ports until this revision. Since 214c00a ``make
+  unit-tests`` runs all ten (``unit tests: 10 passed, 0 failed`` in 74 s),
+  after three of them were brought up to date (a doubled declaration in
+  ``ingress_tb``, the model self-test's count after a search-starting MAP
+  start, a ``rst_n`` in the smoke test that never fell), and CI runs it
+  since a327c9d.
 - The arm flop ``arm_reset`` resolves the asynchronous assertion of
   ``rst_n`` in one flop, with about 600 ps before the divider D inputs.
 
