@@ -330,3 +330,14 @@ ran on; the records beside this file give the cause and the fix.
      - none
      - 0 after detailed routing (27,385 at iteration 0, 51.9 minutes, 36.7 GB peak) and after the ECO route (10 open nets)
      - revision_1_2.rst
+   * - r12-4
+     - 6d2e882 (version 1.0's outline of 511 rows), ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` from synthesis
+     - 10_final and sign-off: ``SIGNOFF PASS arabis_rng: 28 passed``; every own check passed
+     - 109,172 (synthesis), 103,305 logic cells
+     - 14,887 cells; die 39,273 (53.5% at the floorplan, 53.2% at global placement)
+     - +33.9 (``func``), +46.6 at placement, +10.0 at global route
+     - 0.0
+     - +7.7 (FF), +25.4 (``shift`` at SS)
+     - none
+     - 0 after detailed routing (27,149 at iteration 0, 47.1 minutes, 36.9 GB peak) and after the ECO route (10 open nets)
+     - revision_1_2.rst

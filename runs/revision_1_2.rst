@@ -308,3 +308,56 @@ revision of a placed block must keep its outline for the chip's floorplan
 anyway, the floorplan now keeps version 1.0's 511 rows (280.26 x 140.13 um,
 39,273 um2) instead of sizing the core from each netlist (6d2e882). With
 r12-3's netlist that starts at 53.5%.
+
+Run r12-4: sign-off
+===================
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` at 6d2e882 in the same
+build folder, 05:21 to 07:42. Synthesis ran again, since the floorplan
+setting lives in the file that synthesis reads too, and gave the same
+19,337.5 um2. The floorplan printed ``core 275.940 x 137.970 um,
+utilization 53.5%``. The flow reached ``10_final`` at 07:10: setup +46.6 ps
+after placement, +10.0 ps at global route, detailed routing 27,149
+violations at iteration 0 and none after 47.1 minutes (peak 36.9 GB), the
+ECO route 10 open nets and no violation.
+
+::
+
+    PASS  crossings    8 of 8 items passed
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS arabis_rng: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r12-3 (513 rows)
+     - r12-4 (511 rows)
+   * - Die
+     - 39,576 um2
+     - 39,273 um2
+   * - Setup, ``func`` at SS
+     - +39.5 ps
+     - +33.9 ps
+   * - Hold, worst
+     - +4.9 ps
+     - +7.7 ps
+   * - Removal, ``arm_hold_reg``, FF
+     - +56.2 ps
+     - +34.3 ps
+   * - Clock slew at TT
+     - 35.0 ps
+     - 37.1 ps
+   * - Wire
+     - 504,628 um
+     - 505,079 um
+   * - IR drop
+     - 1.21%
+     - 1.19%
+
+Own checks on the same database: ``divider_edges`` 12 of 12,
+``reset_xcheck`` 15 of 15, ``reset_paths`` 1 of 1, ``clock_report`` 40 of
+40 (root 338.5 ps of 350 at SS), ``slvt_share`` 16.9%, ``utilization``
+53.2% at global placement, ``scan_shift`` 16 of 16. runs/signoff.csv holds
+r12-4's figures. Not run on r12-4: ``make handoff``, the release run and
+the timing report of each mode and corner in a session of its own.

@@ -4,19 +4,19 @@ arabis_rng,bench_record_latency_cycles,36
 arabis_rng,bench_subcarriers_per_cycle,1
 arabis_rng,bench_traffic_end_ns,11398.8
 arabis_rng,bench_traffic_start_ns,1159.7
-arabis_rng,cell_area_um2,14894.3
-arabis_rng,core_area_um2,38370
-arabis_rng,die_area_um2,39576.1
+arabis_rng,cell_area_um2,14886.9
+arabis_rng,core_area_um2,38071.4
+arabis_rng,die_area_um2,39272.8
 arabis_rng,excepted_endpoints,240
 arabis_rng,exceptions,17
-arabis_rng,hold_slack_ns,0.004868
+arabis_rng,hold_slack_ns,0.007694
 arabis_rng,max_delays_ns,14.4444
 arabis_rng,period_ns,0.888888
-arabis_rng,power_mw,53.706
-arabis_rng,setup_slack_ns,0.039452
+arabis_rng,power_mw,53.6934
+arabis_rng,setup_slack_ns,0.033872
 arabis_rng,synth_cells,109172
 arabis_rng,timed_endpoints,49546
-arabis_rng,wire_length_um,504628
+arabis_rng,wire_length_um,505079
 arabis_rng-rev1_1,bench_cycles,11891
 arabis_rng-rev1_1,bench_record_latency_cycles,36
 arabis_rng-rev1_1,bench_subcarriers_per_cycle,1

@@ -9,14 +9,14 @@ streams per-subcarrier zero-forcing pre-equalizer taps. It is one flat ASAP7
 block, `arabis_rng`, clocked at 1,125 MHz, with twelve SRAM macros and two
 modes, `func` and `shift`.
 
-![Routed block, run r12-1](doc/layout_1_2.png)
+![Routed block, run r12-4](doc/layout_1_2.png)
 
-The picture is the finished database of run r12-1, revision 1.2
+The picture is the finished database of run r12-4, revision 1.2
 (runs/revision_1_2.rst): ingress on the west, the detector in the middle
 band between the two rows of estimate banks, the rotator lanes and tap unit
 east of them, and egress with the result tables on the east edge. The die
-is 279.72 x 139.86 um (39,122 um2) with a core of 275.40 x 137.70 um
-(37,923 um2), sized for a starting utilization of 53%.
+is version 1.0's 280.26 x 140.13 um (39,273 um2) with a core of 275.94 x
+137.97 um (38,071 um2), in which revision 1.2 starts at 53.5%.
 
 ## Status
 
@@ -29,17 +29,15 @@ Since the mends touch the clock generator and all twelve macros' enables,
 revision 1.2 is laid out anew from synthesis by `make`, with the same
 floorplan, pins, power grid and clock scripts as version 1.0.
 
-**Revision 1.2 is not signed off.** Run r12-2, its layout at commit
-1b239e2 judged by `make signoff SIGNOFF_ARGS=--record` at 1bb5450, ended
-in `SIGNOFF FAIL arabis_rng (not signed off): 27 passed; failed:
-crossings`, and every own check passed. The one failed item is the arm
-synchronizer of the clock generator: its first stage, which the mend of
-R30 introduced, also fed `started`, where the check allows it one flop
-(signoff/pending, runs/revision_1_2.rst). The sources mend that structure
-since commit 8f97ef3, which no layout or sign-off run has judged yet, so
-the figures below are those of r12-2 at 1b239e2, whose RTL differs from
-the sources only in `rtl/clock_reset.sv`. Setup is +25.2 ps in `func` at SS, hold +4.6 ps, and routing,
-DRC, LVS, IR drop and the clock targets are met.
+**Revision 1.2 is signed off.** Run r12-4, `make signoff THREADS=8
+SIGNOFF_ARGS=--record` at commit 6d2e882 from synthesis, ended in
+`SIGNOFF PASS arabis_rng: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, and every own check passed on the same
+database. Setup is +33.9 ps in `func` at SS, hold +7.7 ps at FF, and
+signoff/pending is empty. The floorplan keeps version 1.0's outline since
+6d2e882, after run r12-3 of the same RTL grew its die over the limit
+(runs/revision_1_2.rst). Revision 1.2 has not had a release run
+(`--release`) or `make handoff`.
 
 Version 1.0 (commit 2990cc0) is signed off and released; `make` at that
 commit rebuilds it. Revision 1.1, the counter clear as a functional ECO on
@@ -53,43 +51,44 @@ where `rtl/` is still version 1.0's.
 
 ### Revision 1.2
 
-Every figure below comes from run r12-2 (runs/revision_1_2.rst): the
-flow of run r12-1 (`make final` at d809368, from synthesis) with its ECO
-stage run again at 1b239e2, and `make signoff SIGNOFF_ARGS=--record` at
-1bb5450, which ran the views, the sign-off command and the own checks
-without rebuilding a stage.
+Every figure below comes from run r12-4 (runs/revision_1_2.rst):
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` at 6d2e882, which built the
+block from synthesis to `10_final`, its views, the sign-off run and the own
+checks in one make.
 
 | Target | Limit | Measured | Run (commit) | State |
 |---|---|---|---|---|
-| Ingress throughput | 1.0 subcarrier per root cycle | 1.0 | r12-2 sign-off run (1bb5450), workload run | met |
+| Ingress throughput | 1.0 subcarrier per root cycle | 1.0 | r12-4 sign-off run (6d2e882), workload run | met |
 | Detection record latency | at most 40 root cycles | 36 | same | met |
 | Block testbench | every run passes | 12 of 12 runs (17 of 17 items); the 8 extra runs pass in the coverage and mutant checks | same | met |
 | Coverage | 90% lines and branches | 97.5% lines, 97.2% branches | same | met |
 | Mutants | 85% of all, 70% of control mutants caught | 28 of 30 (93.3%), 18 of 20 (90%) | same | met |
 | Gate-level simulation | bench passes on the synthesized and routed netlists | 24 of 24 | same | met |
-| Equivalence, routed against synthesized netlist | proved | 11,908 of 11,908 registers and 230 of 230 outputs | same | met |
-| Equivalence with the RTL (`rtl` check) | proved | outputs, clocks, resets and the 760 macro inputs proved; 10,939 of 11,986 registers proved, the rest with no difference in 64 random runs of 20,000 cycles | same | met (not a full proof) |
-| Clock-domain crossings | every crossing has its scheme's structure | 7 of 8 items; `reset/rst_n` fails on the arm synchronizer's first stage | same | **missed** (signoff/pending) |
-| Cell count | nearest 50,000 with LANES 2 to 6 | 106,255 at synthesis, 114,259 placed cells other than fill, tap and decap (LANES = 2) | same | over the estimate, see R12 and R22 |
-| Die area | at most 39,300 um2 | 39,122 um2 (279.72 x 139.86 um) | same | met |
-| Starting utilization | 53% +/- 2 | 52.8% at global placement | own utilization check, r12-2 | met |
-| Setup within 5% after placement | -44 ps on `clk_root` | +12.7 ps | r12-1 placement stage (d809368) | met |
-| Setup, every clock, SS, TT and FF | 0 ps | met in `func` and `shift` (+25.2 ps in `func` at SS) | r12-2 sign-off run | met |
-| Hold, SS, TT and FF | 0 ps | met in `func` and `shift` (worst +4.6 ps in `shift` at SS, +8.4 ps in `func` at FF) | same | met |
-| Slew and capacitance | Liberty limits | no pin over (worst slew 0.270 ns of 0.32 ns at SS) | same | met |
-| Clock slew at TT | 60 ps | 32.2 ps at worst, 0 of 11,911 clock pins over | same | met |
-| Insertion delay at SS | 350 ps root, 420 ps divided | 338.3 root, 341.0 half, 345.5 quarter (339.3 in `shift`), latest sink | own clock report, r12-2 | met |
-| Skew within each tree | 80 ps | 38.6 root, 33.6 half, 26.2 quarter at SS | same | met |
-| Skew across crossings | 80 ps | 18.2 to 36.3 ps in `func` and 19.3 to 33.8 ps in `shift` at SS; 14.9 to 35.7 ps in `func` at FF | same | met |
-| Port skew at port registers | 5% of the period (44 ps) | 0.6 ps on `clk_root` at SS, generator flops listed as offset registers (R24) | r12-2 sign-off run | met |
-| SLVT share | at most 35% of cells | 13.3% of all 272,060 standard cells, 13.9% of the 114,259 other than fill, tap and decap | own SLVT check, r12-2 | met |
-| Static IR drop | 3% per rail | 1.23% (8.60 mV) | r12-2 sign-off run | met (estimate: SRAM power from the specification) |
-| Power | reported | 53.4 mW on the workload run | same | reported (estimate) |
-| Routing | no open, short or DRC fault, M2 to M7 | 0 violations after detailed routing and after the ECO route, 497,914 um of wire | same | met |
-| DRC and LVS | clean | DRC passes on the 79 of 392 windows that the deck ran (31,439 markers in 17 rules that stock blocks also break, not judged); LVS passes with the SRAMs as black boxes | same | met |
-| Reset paths into SRAM pins and divider D inputs | none | none of 750 end pins reached | own `reset_paths`, r12-2 | met |
-| Scan shift through every chain | 16 chains pass | 16 of 16 on the routed netlist (11,883 scan flops) | own scan shift, r12-2 | met |
-| Divider edges and four-state reset | pass | 12 of 12 and 15 of 15 | own simulations, r12-2 | met |
+| Equivalence, routed against synthesized netlist | proved | 11,909 of 11,909 registers and 230 of 230 outputs | same | met |
+| Equivalence with the RTL (`rtl` check) | proved | outputs, clocks, resets and the 760 macro inputs proved; 10,929 of 11,987 registers proved, the rest with no difference in 64 random runs of 20,000 cycles | same | met (not a full proof) |
+| Clock-domain crossings | every crossing has its scheme's structure | 8 of 8 items, 92 crossings | same | met |
+| Cell count | nearest 50,000 with LANES 2 to 6 | 109,172 at synthesis, 103,305 logic cells without buffers and ties (LANES = 2) | same | over the estimate, see R12 and R22 |
+| Die area | at most 39,300 um2 | 39,273 um2 (280.26 x 140.13 um, version 1.0's outline) | same | met |
+| Starting utilization | 53% +/- 2 | 53.5% at the floorplan, 53.2% at global placement | r12-4 floorplan log and own utilization check | met |
+| Setup within 5% after placement | -44 ps on `clk_root` | +46.6 ps | r12-4 placement stage | met |
+| Setup, every clock, SS, TT and FF | 0 ps | met in `func` and `shift` (+33.9 ps in `func` at SS) | r12-4 sign-off run | met |
+| Hold, SS, TT and FF | 0 ps | met in `func` and `shift` (worst +7.7 ps at FF, +25.4 ps in `shift` at SS) | same | met |
+| Recovery and removal | 0 ps | recovery +354.7 ps at SS, removal +34.3 ps at FF (`arm_hold_reg` to `quarter_reset_reg`) | same | met |
+| Slew and capacitance | Liberty limits | no pin over (worst slew 0.284 ns of 0.32 ns at SS) | same | met |
+| Clock slew at TT | 60 ps | 37.1 ps at worst, 0 of 11,912 clock pins over | same | met |
+| Insertion delay at SS | 350 ps root, 420 ps divided | 338.5 root, 351.0 half, 350.0 quarter (332.4 root in `shift`), latest sink | own clock report, r12-4 | met |
+| Skew within each tree | 80 ps | 38.3 root, 39.3 half, 38.6 quarter at SS | same | met |
+| Skew across crossings | 80 ps | 28.7 to 42.3 ps in `func` and 20.9 to 34.5 ps in `shift` at SS; 18.9 to 40.5 ps in `func` at FF | same | met |
+| Port skew at port registers | 5% of the period (44 ps) | 0.6 ps on `clk_root` at SS, generator flops listed as offset registers (R24) | r12-4 sign-off run | met |
+| SLVT share | at most 35% of cells | 16.9% (19,789 of 116,894 cells that the check counts) | own SLVT check, r12-4 | met |
+| Static IR drop | 3% per rail | 1.19% (8.34 mV) | r12-4 sign-off run | met (estimate: SRAM power from the specification) |
+| Power | reported | 53.7 mW on the workload run | same | reported (estimate) |
+| Routing | no open, short or DRC fault, M2 to M7 | 0 violations after detailed routing and after the ECO route, 505,079 um of wire | same | met |
+| DRC and LVS | clean | DRC passes on the 87 of 435 windows that the deck ran (33,534 markers in 17 rules that stock blocks also break, not judged); LVS passes with the SRAMs as black boxes | same | met |
+| Reset paths into SRAM pins and divider D inputs | none | none of 750 end pins reached | own `reset_paths`, r12-4 | met |
+| Scan shift through every chain | 16 chains pass | 16 of 16 on the routed netlist | own scan shift, r12-4 | met |
+| Divider edges and four-state reset | pass | 12 of 12 and 15 of 15 | own simulations, r12-4 | met |
+| Unit testbenches | every one passes | 10 of 10 (`make unit-tests`, 74 s) | 214c00a, outside the sign-off run | met |
 
 ### Version 1.0
 
@@ -266,18 +265,12 @@ apply (typical-only SRAM views, the partial `rtl` proof, the plan's finer
 tree targets, the Liberty models of `func` only, the ECO route's step
 commands and the finish stage's two-corner summary):
 
-- In run r12-2 the arm synchronizer's first stage
-  (`u_clock_reset.arm_async_reset_reg`) also fed `started`, so that
-  `qphase_out` was low from the first root edge after `rst_n` falls, when
-  the dividers could make their last edge there. The crossings check allows
-  a first stage one flop (signoff/pending). Commit 8f97ef3 mends the
-  structure in the sources; no layout has been made of it (see below).
-- The mend of 8f97ef3 lets the reset gate of the divided synchronizers
-  (`rst_n && !arm_reset && !arm_hold`) pass a short release after a pulse
-  that meets no root edge, where `arm_reset` falls on the edge on which
-  `arm_hold` rises. Both flops sit on the generator tap and the divided
-  edges reach the synchronizers about a tree insertion later; recovery and
-  removal timing of that gate has not been read on a layout.
+- The arm synchronizer mend (8f97ef3) lets the reset gate of the divided
+  synchronizers (`rst_n && !arm_reset && !arm_hold`) pass a short release
+  after a pulse that meets no root edge, where `arm_reset` falls on the
+  edge on which `arm_hold` rises. Sign-off times the gate as a reset path
+  (removal +34.3 ps at FF from `arm_hold_reg` in r12-4), but a glitch of
+  the gate itself is not a timing arc that it checks.
 - With `pclk` far below 100 MHz (25 MHz in a stress test of the APB unit),
   two short `rst_n` pulses closer than about four `pclk` periods can still
   let a write act after it ended with `apb_pslverr`. At 100 MHz none did
@@ -286,9 +279,7 @@ commands and the finish stage's two-corner summary):
   because the bench of design.json holds its twelve runs, the most
   allowed. The sign-off command runs them on the RTL in its coverage and
   mutant checks, and not on the netlists.
-- The unit testbenches have no make rule, and the APB and ingress unit
-  testbenches did not compile against revision 1.1's ports until this
-  revision. They were run by hand.
+- `ID` reads `0x41524E02` as in revision 1.1 (see above).
 
 ## What is closed and what is open
 
@@ -299,22 +290,18 @@ extra runs, which pass on the RTL and the twelve runs on both netlists
 under the sign-off command with coverage and mutants; the five mends of
 R26 to R30, each with a test seen failing before it; the flow from RTL to a
 routed, extracted database, an ECO stage and a GDS in 1 hour 44 minutes at
-eight threads; `make views` and `make handoff`. Version 1.0 is released as
+eight threads; `make views` and `make handoff`; revision 1.2, signed off
+by run r12-4 with every own check passing; the ten unit testbenches
+(`make unit-tests`). Version 1.0 is released as
 commit 2990cc0. `.ci/run`, with an empty HOME on a fresh clone at aa54be4
 (THREADS=4, SIGNOFF_JOBS=4, beside a sign-off run), printed
 `7 passed, 0 failed` in 17.5 minutes (runs/ci_time.rst).
 
 Open:
 
-- Revision 1.2's sign-off: run r12-2 failed only `crossings` on the arm
-  synchronizer (signoff/pending). The mend is in the sources since commit
-  8f97ef3: the generator's `running` flop carries running dividers one
-  root edge further, so they stop on the third root edge after `rst_n`
-  falls and `qphase_out` follows synchronous signals alone, with the same
-  start-up counts. It passes the bench with coverage, the divider-edge,
-  four-state reset and reset-path checks, `make check-faults` and the clock
-  generator's unit testbench. Next: lay it out and sign it off with
-  `make signoff`.
+- Revision 1.2 has had no release run (`make signoff
+  SIGNOFF_ARGS=--release`) and no `make handoff`, and CI has not yet run
+  with the unit-test step.
 - Revision 1.1 is not signed off (see its section); revision 1.2
   supersedes it.
 - The known limits of revision 1.2 listed above.
@@ -363,6 +350,7 @@ repository.
     make signoff SIGNOFF_ARGS=--record  # the same, and the run's figures written to runs/signoff.csv
     make signoff SIGNOFF_ARGS=--release # the same under the release bars, compared with runs/signoff.csv
     make reset-paths                    # no SRAM input or divider D input reached from rst_n or an asynchronously set flop
+    make unit-tests                     # the ten unit testbenches in Icarus or Verilator
 
 At commit ea2b5eb, `make signoff` builds version 1.0 and then revision 1.1,
 and `make revision-1-1`, `signoff-1-1`, `handoff-1-1`, `image-1-1` and
@@ -375,7 +363,8 @@ The test command, which `.ci/run` calls, is:
 It runs the sign-off command's function checks with coverage and mutants
 (which run the extra bench too), the flow through global placement,
 `signoff run --early` on the placed database, the floorplan and scan target
-check, the divider-edge and four-state reset simulations and `reset_paths`.
+check, the divider-edge and four-state reset simulations, `reset_paths`
+and the unit testbenches.
 The function checks and the three RTL checks need only the RTL,
 so they run beside the flow, and the early run and the floorplan check run
 together once the block is placed. Each step writes its own log in
