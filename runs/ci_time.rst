@@ -253,3 +253,13 @@ holds the counter-clear runs and the three fault runs (682 s), placement
 (880 s), the early run (168 s), the floorplan targets (9 s), and the
 divider-edge, four-state reset and ``reset_paths`` checks (4 s together).
 Revision 1.1's own function step is gone with its rules.
+
+CI at 04e85cc
+=============
+
+``.ci/run`` with an empty HOME on a fresh clone at commit 04e85cc
+(THREADS=8, SIGNOFF_JOBS=8, with the machine otherwise idle) printed
+``8 passed, 0 failed`` in 593 s (9.9 minutes). The new unit-test step took
+63 s in the simulation lane, which ends long before placement (526 s), so
+it adds nothing to the total. The function checks took 240 s and the early
+run 67 s.

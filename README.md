@@ -293,15 +293,14 @@ routed, extracted database, an ECO stage and a GDS in 1 hour 44 minutes at
 eight threads; `make views` and `make handoff`; revision 1.2, signed off
 by run r12-4 with every own check passing; the ten unit testbenches
 (`make unit-tests`). Version 1.0 is released as
-commit 2990cc0. `.ci/run`, with an empty HOME on a fresh clone at aa54be4
-(THREADS=4, SIGNOFF_JOBS=4, beside a sign-off run), printed
-`7 passed, 0 failed` in 17.5 minutes (runs/ci_time.rst).
+commit 2990cc0. `.ci/run`, with an empty HOME on a fresh clone at 04e85cc
+(THREADS=8, SIGNOFF_JOBS=8), printed `8 passed, 0 failed` in 9.9 minutes
+(runs/ci_time.rst).
 
 Open:
 
 - Revision 1.2 has had no release run (`make signoff
-  SIGNOFF_ARGS=--release`) and no `make handoff`, and CI has not yet run
-  with the unit-test step.
+  SIGNOFF_ARGS=--release`) and no `make handoff`.
 - Revision 1.1 is not signed off (see its section); revision 1.2
   supersedes it.
 - The known limits of revision 1.2 listed above.
