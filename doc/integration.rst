@@ -151,7 +151,8 @@ Pins
 
 Signal pins are 24 nm wide on the kit's tracks, on M4 on the west and east
 edges and on M5 on the north and south edges. Coordinates are from the
-block's lower left corner.
+block's lower left corner. The table gives version 1.0's pins; revision
+1.2 moves pins within the same edge regions (see Revision 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -464,12 +465,44 @@ met by ``rst_n``, which now changes nothing when it ends with
 ``apb_pslverr``. It cannot tell revision 1.2 from 1.1 by ``ID``.
 
 The revision is laid out anew from synthesis with version 1.0's floorplan,
-pin, power grid and clock scripts and the same ports and macros. The
-floorplan sizes the core from the synthesized cell area, which the mends
-and the counter clear changed, so the die is one row smaller than version
-1.0's: 279.72 x 139.86 um (39,122 um2) against 280.26 x 140.13 um, with the
-pins and macros placed by the same rules on that outline (run r12-1). The
-cell placement, the clock trees, the netlist, the SPEF, the Liberty models
-and the GDS are new, and the chip must take the revision's own abstract
-LEF. ``make handoff`` writes its hand-off set into
+pin, power grid and clock scripts and the same ports and macros (run r12-4).
+It keeps version 1.0's outline: 511 rows, die 280.26 x 140.13 um
+(39,273 um2), with the twelve SRAMs at version 1.0's places and
+orientations. The pins keep their edges, layers and regions, but not their
+positions: the pin script places the signal pins after a first placement of
+the revision's own cells, so 435 of the 471 signal pins lie elsewhere on
+their edge than in version 1.0 (6.2 um apart at the median, 64.7 um at most,
+``in_symbol[4]``, against version 1.0 rebuilt through placement at commit
+2990cc0, whose pins match the Pins table). Where the Pins table differs for revision 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Version 1.0
+     - Revision 1.2 (r12-4)
+   * - North, ``apb_*``, ``pclk``, ``presetn``
+     - x 81.9 to 89.7
+     - x 77.8 to 89.7
+   * - West, ``in_*``
+     - y 3.8 to 119.0
+     - y 1.1 to 119.0
+   * - ``qphase_in``
+     - y 22.3
+     - y 22.5
+   * - ``qphase_out``
+     - y 85.9
+     - y 51.3
+   * - South, ``clk_root``, ``rst_n`` and the scan controls
+     - x 137.8 to 141.5
+     - x 137.8 to 140.9, ``clk_root`` still at x 140.13
+   * - South, ``scan_out[15:0]``
+     - x 190.6 to 229.5
+     - x 190.6 to 196.1
+
+The supply straps, the ``clk_root`` pin and the east span of ``rec_*`` and
+``tap_*`` (y 47.2 to 93.0) are unchanged. The cell placement, the clock
+trees, the netlist, the SPEF, the Liberty models and the GDS are new, and
+the chip must take the revision's own abstract LEF and route to its pins.
+``make handoff`` writes its hand-off set into
 ``build/arabis_rng/handoff`` as for version 1.0.

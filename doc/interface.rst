@@ -174,7 +174,7 @@ Ports
      - north
      -
      -
-     - 100 MHz APB clock, asynchronous to the rest
+     - 100 MHz APB clock (period 9.5 to 10.5 ns), asynchronous to the rest
    * - ``presetn``
      - in
      - 1
@@ -389,9 +389,10 @@ Where requests meet
    * - ``rst_n`` asserts during an access
      - The access ends with ``apb_pslverr`` unless its answer reached the
        ``pclk`` side before the synchronized reset did. A write that had
-       already reached a table may have landed there. Any other write that
-       ends with ``apb_pslverr`` changes nothing, whatever the width of the
-       ``rst_n`` pulse.
+       already reached a table may have landed there. With ``pclk`` in the
+       range of the port table, any other write that ends with
+       ``apb_pslverr`` changes nothing, whatever the width of the ``rst_n``
+       pulse.
 
 
 Reset and start-up

@@ -320,8 +320,13 @@ The store is idle again at the latest 12 ``clk_quarter`` cycles after the
 edge that takes the last tap beat or search record of the search, or, for a
 search of discarded probes alone, 32 ``clk_quarter`` cycles after the
 ``in_map_start`` group that started it. A probe slot whose first group
-arrives between the search's last output and that time may be stored or
-counted in ``BUSY_COUNT``.
+arrives in the following window may be stored or counted in ``BUSY_COUNT``.
+The window opens once the last search record of the search has left and at
+most eight of its tap beats are still to leave, or, for a search of
+discarded probes alone, after the ``in_map_start`` group that started it. It
+closes at that latest time. The store can thus be idle while up to eight
+beats of the search still wait in egress for ``tap_ready``, since the replay
+reserves egress room for every tap before it issues the read.
 
 Gearbox
 -------
@@ -837,9 +842,10 @@ back by the time the ``pclk`` side sees the DSP reset (step 1 of the
 the ``clk_quarter`` side will never answer it. An access whose answer came
 back first ends normally. The ``pclk`` side then drops its request. After its
 reset the quarter side takes no request until the ``pclk`` side has seen that
-reset with its request down, so a write that ends with ``apb_pslverr``
-changes nothing, whatever the width of the ``rst_n`` pulse, and no stale
-request survives.
+reset with its request down, so, with ``pclk`` in the range that the
+interface description gives in its port table, a write that ends with
+``apb_pslverr`` changes nothing, whatever the width of the ``rst_n`` pulse,
+and no stale request survives.
 
 When ``presetn`` asserts in the middle of an access, a write that has already
 crossed may still take effect. Whether it does is not defined, and the

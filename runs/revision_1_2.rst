@@ -361,3 +361,76 @@ Own checks on the same database: ``divider_edges`` 12 of 12,
 53.2% at global placement, ``scan_shift`` 16 of 16. runs/signoff.csv holds
 r12-4's figures. Not run on r12-4: ``make handoff``, the release run and
 the timing report of each mode and corner in a session of its own.
+
+
+Pins of r12-4 against version 1.0
+=================================
+
+``make place THREADS=8`` on a checkout of commit 2990cc0 (version 1.0)
+rebuilt version 1.0 through placement. Its pin spans match the integration
+notes' Pins table (north x 81.9 to 89.7, west y 3.8 to 119.0, ``qphase_in``
+at y 22.3, ``scan_out`` x 190.6 to 229.5). A short OpenROAD script (not in
+the repository) listed every pin box and macro location of that database
+and of r12-4's ``10_final.odb``:
+
+- the twelve macros: same locations and orientations;
+- the supply pins: same boxes;
+- signal pins: 36 of 471 at the same box, 435 moved along their edge,
+  6.24 um at the median and 64.7 um at most (``in_symbol[4]``), 190 by more
+  than 10 um.
+
+The pin script places the signal pins after a first global placement, so
+their positions follow each netlist. The integration notes (Revision 1.2)
+give the changed spans.
+
+
+Scratch stress: two short rst_n pulses around a write
+======================================================
+
+A scratch bench (not in the repository) built on the APB unit testbench
+drove a ``THRESHOLD`` write with its setup phase at t = 150 ns and two
+``rst_n`` pulses, the first starting at a random time in 0 to 170 ns, each
+0.1 to 21.3 ns wide, 1 to 150 ns apart, and counted refused writes whose
+value was in ``THRESHOLD`` after the resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pclk`` period
+     - Trials
+     - Refused
+     - Refused and acted
+   * - 9.5 ns
+     - 20,000
+     - 14,644
+     - 0
+   * - 10 ns
+     - 20,000
+     - 14,325
+     - 0
+   * - 10.5 ns
+     - 20,000
+     - 14,804
+     - 0
+   * - 12 ns
+     - 15,000
+     - 11,545
+     - 0
+   * - 14 ns
+     - 15,000
+     - 12,181
+     - 0
+   * - 20 ns
+     - 2,000
+     - 1,798
+     - 2
+   * - 40 ns
+     - 2,000
+     - 1,993
+     - 6
+
+A grid at 14 ns around one known case (pulse 1 of 3.4 ns starting 63 to
+59.1 ns before the setup phase, pulse 2 of 0.14 ns from 0.5 ns before to
+3.4 ns after it, 100 ps steps) gave 126 acted of 1,600. Wider grids at
+9.5 to 14 ns were stopped unfinished and gave no figure. The interface's
+port table therefore gives ``pclk`` as 9.5 to 10.5 ns.

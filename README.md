@@ -271,10 +271,25 @@ commands and the finish stage's two-corner summary):
   edge on which `arm_hold` rises. Sign-off times the gate as a reset path
   (removal +34.3 ps at FF from `arm_hold_reg` in r12-4), but a glitch of
   the gate itself is not a timing arc that it checks.
-- With `pclk` far below 100 MHz (25 MHz in a stress test of the APB unit),
-  two short `rst_n` pulses closer than about four `pclk` periods can still
-  let a write act after it ended with `apb_pslverr`. At 100 MHz none did
-  in 3,000 such pairs.
+- The rule that a write ending with `apb_pslverr` changes nothing holds
+  for `pclk` in the range of the interface's port table (period 9.5 to
+  10.5 ns) and not below it. In a scratch stress of the APB unit (not in
+  the repository) with two short `rst_n` pulses (0.1 to 21.3 ns wide, 1 to
+  150 ns apart) around a `THRESHOLD` write, no refused write acted at 9.5,
+  10 and 10.5 ns (20,000 trials each, about 14,300 to 14,800 refused), nor
+  at 12 ns (11,545 refused); at 20 ns 2 of 1,798 refused writes acted and
+  at 40 ns 6 of 1,993. At 14 ns the random trials found none in 12,181,
+  but a grid of 1,600 pulse pairs around one known case found 126. Timing
+  is signed off at a 10 ns `pclk`; the worst `pclk` setup slack of r12-4
+  (`func`, SS) is +5.2 ns, on an APB input path.
+- Revision 1.2 keeps version 1.0's outline and macro places, but 435 of
+  its 471 signal pins lie elsewhere on their edges than in version 1.0
+  (median 6.2 um, at most 64.7 um), because the pin script places them
+  after a first placement of the revision's own cells. The chip must route
+  to the revision's own abstract; the integration notes (Revision 1.2) give
+  the changed spans. The comparison is against version 1.0 rebuilt through
+  placement at 2990cc0 (THREADS=8), whose pins match the integration
+  notes' Pins table.
 - The three new runs and the five counter-clear runs are extra bench runs,
   because the bench of design.json holds its twelve runs, the most
   allowed. The sign-off command runs them on the RTL in its coverage and
@@ -301,6 +316,9 @@ Open:
 
 - Revision 1.2 has had no release run (`make signoff
   SIGNOFF_ARGS=--release`) and no `make handoff`.
+- Revision 1.2's signal pins are not at version 1.0's positions (see the
+  known limits of revision 1.2 above); a pin-compatible layout would need version 1.0's pin
+  positions fixed in the pin script and a new layout run.
 - Revision 1.1 is not signed off (see its section); revision 1.2
   supersedes it.
 - The known limits of revision 1.2 listed above.
